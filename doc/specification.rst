@@ -1,0 +1,333 @@
+Culcairn-SCU specification
+==========================
+
+Culcairn-SCU is one of the 64 fractional-sumcheck cores of the proving accelerator. It holds one slice
+of a LogUp-GKR fraction tree, up to 256 hypercube points, in nine 256x128 SRAMs. It builds parent
+layers without inversion, and it runs the degree-3 sumcheck of a layer: each round it sends its partial
+sums to the transcript node and folds its tables with the challenge that comes back. It is delivered as
+a hard macro in ASAP7, closed at 1.0 GHz at SS, 0.63 V, 100 C. The ports and registers are specified in
+the interface document, and the targets are those of the Culcairn-SCU requirements.
+
+Operation
+---------
+
+Software writes a command code and a size k (0 to 8, N = 2^k points) to the COMMAND register. The core
+runs one command at a time and raises the done interrupt when it has finished.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Command
+     - What it does
+   * - LOAD
+     - Takes 2N child beats from the input stream into the active set. Beat c carries child c. Even
+       children go to the left banks (pL, qL) and odd children to the right banks (pR, qR), both at
+       address c >> 1. tlast marks beat 2N - 1 and no other.
+   * - BUILD
+     - Needs k >= 1. For j < N it computes parent j = (pL qR + pR qL, qL qR) from entry j of the active
+       set, sends it as output beat j (tlast on beat N - 1) and writes it into the other set as child j
+       of the next layer (even j left, odd j right, at j >> 1). The other set becomes active and k drops
+       by one.
+   * - EQ
+     - Takes k + 1 challenge beats w, r1 .. rk, with tr_chal_last on the last, and sets
+       eq[x] = w * prod_j (x_(j-1) ? r_j : 1 - r_j) for x < N, where x_(j-1) is address bit j - 1. At
+       k = 0 it takes w alone.
+   * - PROVE
+     - Takes lambda, then runs k rounds. Round j sends s(0), s(2), s(3) as three message beats
+       (tr_msg_last on the third), takes the round challenge r_j and folds the five tables with it.
+       Round 1 binds address bit 0. tr_chal_last marks r_k, or lambda at k = 0. After PROVE the size
+       register holds 0.
+   * - DRAIN
+     - Sends the N pairs of the active set as 2N child beats in LOAD's order, tlast on the last. At
+       k = 0 it sends the claims (pL, qL) and (pR, qR).
+
+In a round over M points the core sends, for t in {0, 2, 3},
+
+   s(t) = sum over x < M/2 of eq_t (pL_t qR_t + qL_t (pR_t + lambda qR_t)),
+
+where f_t = f[2x] + t (f[2x+1] - f[2x]) for each table f. The fold then writes
+f'[x] = f[2x] + r (f[2x+1] - f[2x]). The four child tables are folded into the other set, which then
+becomes active, and the equality table is folded in place.
+
+Every core sends partial sums. Each core's equality table starts from its weight w = eq(r_core, core
+index), which the transcript node computes, so the partial sums of all cores add up to the chip's round
+polynomial, and the node recovers s(1) from the claim. For example, with two cores sharing a
+three-variable layer whose top variable is the core index, core c runs EQ with w = eq(r3, c) and its two
+variables r1, r2. Its s(t) is then exactly its half of the one-core sum. With w = 1 the halves do not
+add up. The reference model tests this case.
+
+A typical layer of the proof runs LOAD, EQ, PROVE and DRAIN at k = 0. Tree building runs LOAD once and
+then BUILD per layer, the parents leaving on the output stream.
+
+Arithmetic
+----------
+
+The base field is the Mersenne prime p = 2^31 - 1, held as canonical residues (0 to p - 1). The complex
+extension is CM31 = M31[i] with i^2 = -1, and the quartic extension is QM31 = CM31[u] with u^2 = 2 + i.
+An element is a = (c0 + c1 i) + (c2 + c3 i) u. Inside the core it is 124 bits wide, coordinate j in
+bits 31j+30..31j. Arithmetic is bit-exact against the reference model in model/.
+
+A canonical add computes s = a + b and s' = a + b + 1 in parallel and takes s'[30:0] when s'[31] is set,
+otherwise s[30:0]. Its sum is canonical whenever a + b <= 2p - 1, so one operand may be p, the
+complement of zero. Doubling is a one-bit rotation, and negation is the complement.
+
+A QM31 product a b, with a = a0 + a1 u and b = b0 + b1 u, is made in three CM31 passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - CM31 product
+     - Update of the product register (c0, c1)
+   * - 1
+     - m0 = a0 b0
+     - c0 = m0, c1 = -m0
+   * - 2
+     - m1 = a1 b1
+     - c0 += (2 + i) m1, c1 += -m1
+   * - 3
+     - m2 = (a0 + a1)(b0 + b1)
+     - c1 += m2
+
+The non-residue term is (2 + i)(s + t i) = (2s - t) + (2t + s) i. Each update is a single-cycle
+canonical add of two residues per coordinate.
+
+Data formats
+------------
+
+A 128-bit word carries coordinate j in bits 32j+30..32j and its parity bit in bit 32j+31, the XOR of the
+31 coordinate bits. Banks, stream beats, round messages and challenges all use this format. A stream
+beat carries the numerator word in bits 127..0 and the denominator word in bits 255..128. On input, a
+parity mismatch or a coordinate equal to p is an error.
+
+Errors
+------
+
+An error stops the running command, sets a sticky bit in the ERROR register and raises the error
+interrupt if it is enabled. The error classes are SRAM parity on any read, a bad stream beat (parity or
+non-canonical), a bad challenge beat, framing (tlast or tr_chal_last in the wrong place, or missing),
+a command while the core is not idle, an illegal size (above 8 for any command, or 0 for BUILD), and an
+unknown command code.
+
+The links keep their framing through an error:
+
+* An output holds a beat that it has presented until the beat is taken. It then completes the packet or
+  round message at its full length, with tlast or tr_msg_last in place and every parity bit inverted,
+  so that the receiver discards it. If the transcript node is waiting for a round message when PROVE
+  stops, the core sends a whole message with inverted parity.
+* The input stream keeps s_axis_tready high and discards beats up to and including the next tlast, if a
+  packet is in progress.
+* The challenge input takes and discards beats, if a challenge sequence is in progress, up to and
+  including the next beat with tr_chal_last. The node ends every challenge sequence with such a beat:
+  the last challenge of EQ or PROVE, or an abandon beat that it sends after a round message with
+  inverted parity.
+
+The core accepts a new command only when it is idle: no command running, the ERROR register clear, both
+inputs at a boundary and both outputs finished with their packet or message. A command written at any
+other time is refused with the busy error, which also stops a running command.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Module
+     - Contents
+   * - culcairn_scu
+     - Ports and unit instances
+   * - scu_apb_regs
+     - APB slave and registers, on pclk
+   * - scu_cmd_bridge
+     - Command and clear requests from pclk to clk, status snapshot from clk to pclk
+   * - scu_sequencer
+     - Command and round state, errors, passes and items, bank addresses, product schedule, counters
+   * - scu_loader
+     - Input stream port registers, skid buffer, parity and range check, discard to tlast
+   * - scu_drainer
+     - Output buffer, parity, packet count, completion after an error, output register
+   * - scu_bank (x9)
+     - scu_sram around fakeram_256x128, parity on write, read-data register, parity check on read
+   * - scu_set_mux (x2)
+     - The read bus and write bus of one set, muxed in its channel
+   * - scu_operand
+     - Captures an item's words, forms d, f(t) and the Karatsuba pre-adds, issues products
+   * - scu_lane (x LANES)
+     - One CM31 multiplier, three passes a product, the product register
+   * - scu_round_sum
+     - Three accumulators and the round-message output register
+   * - scu_fold
+     - Combines products into terms, fold and expansion adds, the write registers of the banks
+   * - scu_challenge
+     - Challenge register at the notch, checks, sequence tracking
+   * - scu_clock_gate, scu_sync, scu_reset_sync
+     - ICG cell, two-flop synchronizer, reset synchronizer
+
+LANES sits in scu_pkg with the range 1 to 3. It is set from the first synthesis to the value whose
+placed size comes nearest 52,000 cells (see Sizing).
+
+Memories
+--------
+
+The nine banks are fakeram_256x128 macros. Set A and set B each hold pL, pR, qL and qR
+(u_bank_a_pl .. u_bank_b_qr), and u_bank_eq holds the equality table. Each macro is single-ported, so
+a bank reads or writes in a cycle, and its chip enable is low in every cycle without an access.
+
+Each set has one 256-bit read bus and one 256-bit write bus. Slot 0 serves the p banks and slot 1 the q
+banks, so LOAD and DRAIN move one child (p, q) a cycle. A read issued in cycle c gives its data from
+the bank's read-data register in cycle c + 2. The read-data register loads only in the cycle after a
+read, because the kit's model returns X without chip enable. Simulation uses the project's own model
+of the macro (sim/fakeram_256x128.sv), since the kit's model also ORs a write into the old word.
+
+Product pipeline
+----------------
+
+The lanes form one product stream. A phase counter runs 0, 1, 2, and lane j starts a product in phase
+j. It takes its three passes in three consecutive cycles and completes a fixed number of cycles later,
+so at most one product completes a cycle and products complete in issue order. The phase counter
+restarts when a round challenge is accepted, since all lanes are idle then.
+
+Every command is a sequence of passes. A pass walks its items with a fixed period
+T = 3 * ceil(P / LANES) cycles, where P is the number of products of an item. Reads, operand formation
+and issue sit at fixed offsets in the period, and the reads of one item overlap the products of the one
+before. Between passes the sequencer waits until no product is in flight and no write is pending.
+During the sums of a PROVE round the other set is free, so it holds intermediate tables.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 30 40
+
+   * - Pass
+     - Item
+     - Reads
+     - Products
+   * - BUILD
+     - parents j, j+1
+     - pL, qL, pR, qR at j and j+1
+     - pL qR, then pR qL added to it (numerator), then qL qR (denominator); the parent goes to the other
+       set and the output stream
+   * - EQ expand
+     - x < h = 2^(j-1), T = 6
+     - eq[x]
+     - P = eq[x] r_j; eq[x] - P is written at x and P at x + h
+   * - PROVE 1
+     - pair x
+     - pR, qR at 2x, 2x+1
+     - lambda qR[e] for both entries; g[e] = pR[e] + lambda qR[e] goes to the other set's pR bank
+   * - PROVE 2
+     - pair x
+     - pL, qL, qR and g at 2x, 2x+1
+     - for t = 0, 2, 3: pL_t qR_t, then qL_t g_t added to it; C_t goes to the other set
+   * - PROVE 3
+     - pair x
+     - eq at 2x, 2x+1, and C_0, C_2, C_3 at x
+     - eq_t C_t into round sum t
+   * - PROVE fold
+     - pair x
+     - all five tables at 2x, 2x+1
+     - r d for each table; f0 + r d is written at x
+
+Operand formation takes two registered stages. The first forms d = f1 - f0, f2 = f1 + d and
+f3 = f1 + 2d, and the second the Karatsuba pre-adds a0 + a1 and b0 + b1, because three dependent canonical
+adds do not fit one cycle at SS. The addend of a write (f0, pR[e] or eq[x]) travels in a delay line
+beside its product, so that the fold unit adds it in the cycle the product completes.
+
+The equality bank is read and written in the fold and expand passes. Its writes wait in a small buffer
+for a cycle without a read. This is safe because entry x is written only after entries 2x and 2x+1 (or
+entry x in the expansion) have been read, and no later read of the pass touches a written entry.
+
+Single-cycle loops
+~~~~~~~~~~~~~~~~~~
+
+The only single-cycle loops are the product register of each lane and the three round-sum
+accumulators. Each is a two-input canonical add per coordinate whose term comes from a register, so no
+multiplier or reduction logic sits inside a loop. No timing exception covers them.
+
+Fold latency
+~~~~~~~~~~~~
+
+From the first cycle in which tr_chal_valid is high to the cycle in which the first folded entry's SRAM
+write is presented (chip enable and write enable high) the core takes at most 14 cycles, both counted.
+tr_chal_ready is already high then, because it rises while the last beat of the round message is
+presented, and the fold's first pair, with its differences and their pre-adds, is read and formed while
+the message is out. Only the challenge's own pre-add follows the challenge. The sequencer measures this
+latency in every round, and FOLD_LATENCY gives the largest value of the last PROVE.
+
+Throughput
+~~~~~~~~~~
+
+At two lanes the pass periods are 3, 9, 6 and 9 cycles a pair for PROVE passes 1, 2, 3 and the fold,
+and 9 cycles per two BUILD parents. A PROVE over 256 points then takes about 6,900 cycles of passes
+plus eight round turnarounds, against the 10,200 that the requirements allow (20 cycles a point a
+round), and a BUILD of 256 parents about 1,152 cycles plus its latency, against 1,280. Both scale with
+2 / LANES. Measured figures are in the README with the run that made them.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Setup / hold uncertainty
+   * - clk (core)
+     - clk
+     - 1.0 ns in func, 10 ns in shift
+     - 30 / 8 ps
+   * - pclk (APB)
+     - pclk
+     - 5.0 ns in func, 10 ns in shift
+     - 150 / 8 ps
+
+The two clocks are asynchronous. Only the command bridge crosses between them: a request toggle with
+held data from pclk to clk, and a status snapshot, a toggle with held data, from clk to pclk. The
+snapshot carries the error register, the counters, the done count for the interrupt and an echo of the
+last request that the core acted on. Every toggle passes through scu_sync. Each crossing is bounded by
+set_max_delay -ignore_clock_latency of 1.0 ns with set_false_path -hold.
+
+rst_n resets the core domain and presetn the APB domain. Both are active low and pass through a
+two-flop synchronizer in each domain, so that assertion and release are both synchronous: the
+internal reset is high from the second clock edge after the port falls to the second edge after it
+rises. Every flip-flop resets synchronously, since no ASAP7 scan flip-flop has an asynchronous reset.
+Every clock gate's enable includes its domain's internal reset, so that gated registers are clocked
+through a reset. The five handshake outputs (s_axis_tready, m_axis_tvalid, tr_msg_valid,
+tr_chal_ready, apb_ready) are ANDed with the inverse of the internal reset, which is a register, so
+that they change only after a clock edge and can be timed to the ports. While a domain is in reset,
+every ready and valid behind it is low and no transfer completes.
+
+Each domain's reset is also synchronized into the other domain, where it clears that side of the
+bridge. A core reset alone aborts the running command and clears the core's state, and the APB side
+holds command and error writes (apb_ready low) until its copy of the core reset has ended, so that no
+command is taken while the core cannot act on it. An APB reset alone clears the registers on pclk and
+leaves a running command alone.
+
+Each reset must be held low for at least 20 ns, four pclk periods. That covers the two synchronizer
+stages of the slower clock and one cycle for every synchronous clear in both domains.
+
+A core reset cuts any packet or round message in progress. The stream ports of the NoC router and the
+transcript node's link are therefore reset together with the core, or flushed by the system, before
+the next command. The core starts every link at a boundary after a reset.
+
+The modes are func and shift. The scan ports stand in the RTL, with scan_out driven low there, so that
+the RTL, the LEF and the Liberty views have the same ports. scan_en drives the test enable of every
+clock gate. scan_mode replaces each synchronized reset by its port, so that the tester controls resets.
+In shift both clocks run at 100 MHz with scan_en and scan_mode held at 1, and in func both are held at 0.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop. Scan is inserted on the database: plain flip-flops are swapped for
+SDFH after the floorplan and stitched by location after global placement into eight chains. The pclk
+flip-flops have a chain of their own, no chain mixes clocks and no chain ends on a synchronizer's first
+stage. SDFH has only QN, so the chains invert, and the scan shift simulation accounts for it.
+
+Vt mix
+------
+
+LVT is the base flavour, and flip-flops and clock buffers are LVT. SLVT is used only on paths that need
+it, at most 32% of placed cells, and RVT where slack allows. A project script counts the mix on the
+final layout.
