@@ -1,0 +1,48 @@
+{
+  "top": "culcairn_scu",
+  "files": [
+    "rtl/scu_pkg.sv",
+    "rtl/scu_sync.sv",
+    "rtl/scu_reset_sync.sv",
+    "rtl/scu_clock_gate.sv",
+    "rtl/scu_sram.sv",
+    "rtl/scu_bank.sv",
+    "rtl/scu_set_mux.sv",
+    "rtl/scu_loader.sv",
+    "rtl/scu_drainer.sv",
+    "rtl/scu_challenge.sv",
+    "rtl/scu_apb_regs.sv",
+    "rtl/scu_cmd_bridge.sv",
+    "rtl/scu_lane.sv",
+    "rtl/scu_operand.sv",
+    "rtl/scu_fold.sv",
+    "rtl/scu_round_sum.sv",
+    "rtl/scu_sequencer.sv",
+    "rtl/culcairn_scu.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "pclk", "period_ns": 5.0, "target_ns": 5.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "presetn", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "culcairn_scu_tb",
+    "files": ["tb/culcairn_scu_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/scu_model.py",
+  "macros": ["fakeram_256x128"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["flow/constraints/func.sdc"]},
+  "goal": {"figure": "layer_cycles_two_lanes", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
