@@ -1,8 +1,8 @@
 // Culcairn-SCU shared parameters and encodings
 package scu_pkg;
 
-  // product lanes, 1 to 3
-  localparam int LANES = 2;
+  // product lanes, 1 to 3; one lane comes nearest the planned size (see runs/)
+  localparam int LANES = 1;
 
   // field and word sizes
   localparam int COORD_BITS = 31;
