@@ -22,27 +22,75 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "pclk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "pclk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "presetn", "active": "low", "sync": false}
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "culcairn_scu_tb",
-    "files": ["tb/culcairn_scu_tb.sv"],
+    "files": [
+      "tb/scu_reference_pkg.sv",
+      "tb/scu_bench_pkg.sv",
+      "tb/culcairn_scu_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=commands",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=errors +seed=1",
+      "+test=errors +seed=2",
+      "+test=reset_core +seed=1",
+      "+test=reset_core +seed=2",
+      "+test=reset_apb +seed=1",
+      "+test=reset_apb +seed=2",
+      "+test=reset_both +seed=1",
+      "+test=reset_both +seed=2"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/scu_model.py",
-  "macros": ["fakeram_256x128"],
+  "macros": [
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/constraints/func.sdc"]},
-  "goal": {"figure": "layer_cycles_two_lanes", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/constraints/culcairn_scu.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "layer_cycles_two_lanes",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -106,12 +106,14 @@ drop ready at any time. Beats are never duplicated or lost, under any pattern of
 
 Every port is registered at the boundary. The exceptions are m_axis_tready and tr_msg_ready, which
 drive the load enables of their output registers, and the reset gate on the handshake outputs, so a
-beat can be taken in every cycle. s_axis_tready and tr_chal_ready are registers, so the core may take
-at most two beats after it has decided to stop, and it keeps buffer space for them.
+beat can be taken in every cycle. s_axis_tready and tr_chal_ready are registers, which the core
+raises only when it has room for every beat that can land before it sees them.
 
 Input stream
-   LOAD takes exactly 2N beats, tlast on the last. s_axis_tready is low when no LOAD is running, except
-   while the core discards a packet after an error.
+   LOAD takes exactly 2N beats, tlast on the last. The input has a buffer of three beats, and
+   s_axis_tready is high while the buffer has room. The core may therefore take up to three beats of a
+   following packet before that packet's LOAD starts, and holds them for it. A LOAD consumes the
+   buffer and the port at one beat a cycle.
 
 Output stream
    BUILD sends N beats and DRAIN 2N beats, tlast on the last. The output holds each beat until taken.

@@ -286,8 +286,9 @@ module scu_sequencer
   assign challenge_take = take_wanted && challenge_full;
   assign lambda_load = challenge_take && step == STEP_PROVE_LAMBDA;
   assign challenge_load = challenge_take && step != STEP_PROVE_LAMBDA;
+  // tr_chal_ready follows enable a cycle late, so enable stays low wherever a
+  // beat that lands could not be taken in its first cycle
   assign challenge_enable = step == STEP_EQ_CHALLENGE || step == STEP_PROVE_LAMBDA
-                            || (step == STEP_EQ_PASS && eq_index <= size)
                             || (round_challenge_wanted && !round_challenge_taken
                                 && (message_out || sum_last_presented));
 
