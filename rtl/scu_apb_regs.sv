@@ -95,7 +95,7 @@ module scu_apb_regs
   assign writable = aligned & (index == INDEX_COMMAND || index == INDEX_ERROR
                                || index == INDEX_IRQ_ENABLE || index == INDEX_IRQ_STATUS);
   assign request_address = aligned & (index == INDEX_COMMAND || index == INDEX_ERROR);
-  assign apb_slverr = write ? !writable : !readable;
+  assign apb_slverr = selected & (write ? !writable : !readable);
 
   // requests
   assign request_valid = write_done & request_address;
