@@ -5,15 +5,7 @@ NUM_CORES ?= 8
 SIGNOFF_CORES ?= 8
 CONFIG := signoff/culcairn_scu.toml
 
-FLOW_WORK := $(CURDIR)/build/flow
-RESULTS := $(FLOW_WORK)/results/asap7/culcairn_scu/base
-REPORTS := $(FLOW_WORK)/reports/asap7/culcairn_scu/base
-LOGS := $(FLOW_WORK)/logs/asap7/culcairn_scu/base
-
-# The platform's list is replaced on the command line, since its config.mk overwrites the variable.
-DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
-ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-        WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) "DONT_USE_CELLS=$(DONT_USE)"
+include flow/Makefile.inc
 
 .PHONY: all test ci model vectors bench mutants coverage synth floorplan place route final \
         early check-floorplan own signoff clean
@@ -38,14 +30,11 @@ coverage:
 	signoff run $(CONFIG) --only coverage --out build/signoff/coverage -j $(SIGNOFF_CORES)
 
 # flow stages
-synth:
-	$(ORFS) synth
+synth: flow-synth
 
-floorplan:
-	$(ORFS) floorplan
+floorplan: flow-floorplan
 
-place:
-	$(ORFS) place
+place: flow-place
 
 route:
 	$(ORFS) route
@@ -55,11 +44,11 @@ final:
 
 # constraints and taps on the placed database, in every mode and corner
 early: place
-	signoff run $(CONFIG) --early $(RESULTS)/3_place.odb --out build/signoff/early -j $(SIGNOFF_CORES)
+	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early -j $(SIGNOFF_CORES)
 
 # floorplan and scan targets on the placed database
 check-floorplan: place
-	openroad -python -exit flow/scripts/check_floorplan.py $(RESULTS)/3_place.odb \
+	openroad -python -exit flow/scripts/check_floorplan.py $(FLOW_RESULTS)/3_place.odb \
 	    --min-routing-layer M1 --max-routing-layer M7
 
 # what continuous integration runs

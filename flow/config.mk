@@ -1,0 +1,48 @@
+# Culcairn-SCU on ASAP7, read by OpenROAD-flow-scripts
+
+export SCU_FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(abspath $(SCU_FLOW_DIR)/..)
+
+export PLATFORM = asap7
+export DESIGN_NAME = culcairn_scu
+export DESIGN_NICKNAME = culcairn_scu
+
+# Synthesis
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(SCU_FLOW_DIR)/constraints/culcairn_scu.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# Corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export HOLD_SLACK_MARGIN = 10
+
+# Floorplan
+# Core height from 'outline.py derive' on the floorplan: cells with scan flip-flops and nine SRAMs at 53% of the L
+export CORE_HEIGHT ?= 200.88
+export CORE_MARGIN_UM = 1.08
+export DIE_AREA = $(shell python3 $(SCU_FLOW_DIR)/scripts/outline.py die $(CORE_HEIGHT) $(CORE_MARGIN_UM))
+export CORE_AREA = $(shell python3 $(SCU_FLOW_DIR)/scripts/outline.py core $(CORE_HEIGHT) $(CORE_MARGIN_UM))
+export FOOTPRINT_TCL = $(SCU_FLOW_DIR)/scripts/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(wildcard $(SCU_FLOW_DIR)/scripts/scan_swap.tcl)
+export MACRO_ROWS_HALO_X = 1.5
+export MACRO_ROWS_HALO_Y = 1.5
+export PDN_TCL = $(SCU_FLOW_DIR)/scripts/pdn.tcl
+
+# Placement
+# Timing repair on wire-load models at the floorplan takes minutes and is redone on placed wires below
+export REMOVE_ABC_BUFFERS = 1
+export POST_GLOBAL_PLACE_TCL = $(wildcard $(SCU_FLOW_DIR)/scripts/scan_stitch.tcl)
+export POST_RESIZE_TCL = $(SCU_FLOW_DIR)/scripts/place_repair.tcl
+export SKIP_REPORT_METRICS = 1
