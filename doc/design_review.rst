@@ -47,7 +47,7 @@ A cover marked open has no test or run yet.
      - Set B's 1,064 signals cannot leave the south-east arm on M6 alone
      - serious
      - One 256-bit read bus and one write bus per set, sparse M6 straps over set B
-     - Cut report of the trial global route
+     - Cut report of the trial global route, run r02: 501 nets on 944 usable M6 tracks, no overflow
    * - R7
      - BUILD at k = 0 wraps the size and DRAIN then sends 65,536 beats
      - moderate
@@ -68,18 +68,18 @@ A cover marked open has no test or run yet.
      - Three dependent canonical adds in one operand stage miss the cycle at SS
      - moderate
      - Operand formation in two registered stages, with the fold's differences prefetched
-     - Placed timing at SS of the first netlist
+     - Placed timing at SS, run r02: WNS +2 ps with ideal clocks
    * - R11
      - With a small cell area set B does not fit any position
      - moderate
      - Set B stays in the south-east arm, which must be at least 85 um tall
-     - Outline derivation from the first synthesis
+     - Outline derivation, run r02: both arms 100.44 um tall
    * - R12
      - The locked cell ceiling is three times the planned size
      - serious
      - None: it is a ceiling against runaway synthesis; LANES steers the size and the placed count is
        reported against 52,000
-     - Sizing in runs/
+     - Sizing, run r01: one lane, 85,547 synthesized cells
    * - R13
      - 5 mW per SRAM comes on top of the model's own power
      - minor

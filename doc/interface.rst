@@ -40,7 +40,7 @@ Ports
      - in
      - 12
      - pclk
-     - Byte address; bits 1:0 are ignored
+     - Byte address of a 32-bit register; an access with bits 1:0 not zero gets apb_slverr
    * - apb_sel, apb_enable, apb_write
      - in
      - 1
@@ -180,7 +180,8 @@ phase with no wait state, except writes to COMMAND and ERROR (see below).
      - RO
      - [15:0] commands completed since the core reset
 
-A read of any other address returns 0 with apb_slverr. A write to a read-only or unmapped address sets
+A read of any other address, or of an address whose bits 1:0 are not zero, returns 0 with
+apb_slverr. A write to a read-only or unmapped address sets
 apb_slverr and has no effect. Unused bits read as 0. apb_irq is
 (IRQ_ENABLE[0] and IRQ_STATUS[0]) or (IRQ_ENABLE[1] and IRQ_STATUS[1]), from a register.
 

@@ -23,3 +23,42 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_wdata[12]", "apb_wdata[13]", "apb_wdata[14]", "apb_wdata[15]", "apb_wdata[16]", "apb_wdata[17]", "apb_wdata[18]", "apb_wdata[19]", "apb_wdata[20]", "apb_wdata[21]", "apb_wdata[22]", "apb_wdata[23]", "apb_wdata[24]", "apb_wdata[25]", "apb_wdata[26]", "apb_wdata[27]", "apb_wdata[28]", "apb_wdata[29]", "apb_wdata[30]", "apb_wdata[31]"]
+reason = "no register takes write data above bit 11"
+
+# Crossings: only the command bridge crosses between clk and pclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cmd_bridge.request_toggle", "u_cmd_bridge.snapshot_seen", "u_cmd_bridge.snapshot_toggle"]
+reason = "request, acknowledge and snapshot toggles of the command bridge, each through scu_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cmd_bridge.request_held_clear", "u_cmd_bridge.request_held_data"]
+reason = "request held static on pclk until acknowledged; the core takes it on the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cmd_bridge.held"]
+reason = "status snapshot held static on clk until acknowledged; pclk takes it on the synchronized snapshot toggle"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "asynchronous reset ports, each synchronized into both clocks by scu_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "in scan mode the tester drives the resets directly through the bypass of scu_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["u_cmd_bridge.*", "u_apb_regs.*"]
+to = ["scan_out"]
+reason = "scan_out[7] ends the pclk chain; in func scan_en is 0 and the output carries no data"

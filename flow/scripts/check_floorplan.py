@@ -386,7 +386,10 @@ for net in block.getNets():
         if layer is not None and layer.getRoutingLevel() > top.getRoutingLevel():
             high_wires.add(net.getName())
             break
+# supply pins stand on M9 by design
 for term in block.getBTerms():
+    if term.getSigType() in ("POWER", "GROUND"):
+        continue
     for pin in term.getBPins():
         for box in pin.getBoxes():
             if box.getTechLayer().getRoutingLevel() > top.getRoutingLevel():
