@@ -29,7 +29,10 @@ if {$flow} {
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
-set_load 4 [get_ports tr_* -filter "direction == output"]
+if {!$shift} {
+  # the transcript node abuts the notch; in shift the tester loads every port alike
+  set_load 4 [get_ports tr_* -filter "direction == output"]
+}
 
 # Derates
 set_timing_derate -early 0.95 -cell_delay
@@ -70,17 +73,22 @@ set_input_delay {*}[at_mean_arrival pclk] -min 0 $apb_inputs
 set_output_delay {*}[at_mean_arrival pclk] -max $apb_budget $apb_outputs
 set_output_delay {*}[at_mean_arrival pclk] -min 0 $apb_outputs
 
-# Scan ports, core clock
+# Scan ports, each on its chain's clock: chains 0 to 6 hold the clk flip-flops and chain 7 the pclk ones
 set scan_budget [expr {$flow ? 0 : 3000}]
-set_input_delay {*}[at_mean_arrival clk] -max $scan_budget [get_ports scan_in*]
-set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_in*]
-set_output_delay {*}[at_mean_arrival clk] -max $scan_budget [get_ports scan_out*]
-set_output_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_out*]
+set clk_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set clk_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}[at_mean_arrival clk] -max $scan_budget $clk_scan_inputs
+set_input_delay {*}[at_mean_arrival clk] -min 0 $clk_scan_inputs
+set_output_delay {*}[at_mean_arrival clk] -max $scan_budget $clk_scan_outputs
+set_output_delay {*}[at_mean_arrival clk] -min 0 $clk_scan_outputs
+set_input_delay {*}[at_mean_arrival pclk] -max $scan_budget [get_ports {scan_in[7]}]
+set_input_delay {*}[at_mean_arrival pclk] -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}[at_mean_arrival pclk] -max $scan_budget [get_ports {scan_out[7]}]
+set_output_delay {*}[at_mean_arrival pclk] -min 0 [get_ports {scan_out[7]}]
 if {$flow} {
-  # One chain runs on pclk, so the flow also times the scan ports against pclk
+  # scan_en reaches flip-flops on both clocks
   set_input_delay {*}[at_mean_arrival clk] 0 [get_ports scan_en]
-  set_input_delay {*}[at_mean_arrival pclk] 0 -add_delay [get_ports {scan_en scan_in*}]
-  set_output_delay {*}[at_mean_arrival pclk] 0 -add_delay [get_ports scan_out*]
+  set_input_delay {*}[at_mean_arrival pclk] 0 -add_delay [get_ports scan_en]
   # scan_en is held by case analysis in both sign-off modes, so the flow repairs no hold on it
   set_false_path -hold -from [get_ports scan_en]
 } elseif {!$shift} {
@@ -93,8 +101,9 @@ if {$flow} {
 # rst_n and presetn change at any time, so their paths to the reset synchronizers are bounded like a crossing and carry no hold check
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
-# The ports also gate the five handshake outputs, which only their assertion changes at once: on release the
-# registers behind the gates are still in reset, so the gates pass no event that a clock could time
+# In scan mode the ports drive the internal resets directly, through the bypass of scu_reset_sync, and so
+# the gates of the five handshake outputs. The tester holds the resets while it shifts, and a 1000 ps bound
+# under a 3000 ps output delay cannot be met, so these paths carry no setup check.
 set_false_path -setup -from [get_ports {rst_n presetn}] -to [get_ports {s_axis_tready m_axis_tvalid tr_msg_valid tr_chal_ready apb_ready}]
 
 # Crossings between clk and pclk
