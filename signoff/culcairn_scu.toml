@@ -50,15 +50,3 @@ scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "asynchronous reset ports, each synchronized into both clocks by scu_reset_sync"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "in scan mode the tester drives the resets directly through the bypass of scu_reset_sync"
-
-[[crossing]]
-scheme = "other"
-from = ["u_cmd_bridge.*", "u_apb_regs.*"]
-to = ["scan_out"]
-reason = "scan_out[7] ends the pclk chain; in func scan_en is 0 and the output carries no data"
