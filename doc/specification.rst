@@ -331,3 +331,63 @@ Vt mix
 LVT is the base flavour, and flip-flops and clock buffers are LVT. SLVT is used only on paths that need
 it, at most 32% of placed cells, and RVT where slack allows. A project script counts the mix on the
 final layout.
+
+Sizing
+------
+
+The plan put a lane at 13,000 to 17,000 cells and the block at about 46,000 synthesized cells with two
+lanes. The first synthesis (run r01) gave 111,000 cells at two lanes and 85,500 at one, because a lane
+maps to 25,900 cells and the operand unit, the fold unit and the output buffer are each well above the
+plan. One lane comes nearest the planned 52,000 cells, so LANES = 1. At one lane the cycle goals still
+hold with margin, since the goals scale the figures to two lanes (see Throughput). The placed design
+has about 91,000 instances, well above the plan and below the locked ceiling of 104,000 cells.
+
+Floorplan
+---------
+
+The die is the L itself: a 3:2 bounding box with its north-east quarter removed. Its size is set once
+from the floorplan database (flow/scripts/outline.py), where the scan flip-flops are in and the
+synthesis buffers are out: the cell area (11,372 um2) and the nine macros (12,640 um2) over 53% give an
+L core of 45,300 um2. Rounded to the row grid, the core bounding box is 301.32 x 200.88 um, each arm is
+100.44 um tall and the L core is 45,397 um2. A 1.08 um margin surrounds the core, so the die corners are
+(0, 0), (303.48, 0), (303.48, 102.60), (152.82, 102.60), (152.82, 203.04) and (0, 203.04) in um. The
+arms must be at least 85 um tall for a standing SRAM with its halo, so set B fits the south-east arm.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Region
+     - Contents
+   * - North-west arm
+     - Set A and the equality bank as five columns flush with the north edge, from west to east
+       a_pl (MY), a_pr (R0), a_ql (MY), a_qr (R0), eq (MY). Each pair faces across a 12 um channel that
+       holds its read registers and set bus, and opens south. Backs stand 3 um apart.
+   * - South-west quadrant
+     - The lanes, the operand and fold units, the sequencer and the round sums, where both arms meet;
+       the loader and drainer along the south edge; APB, the bridge and the clock roots at the west edge
+   * - South-east arm
+     - Set B as four columns flush with the south and east edges (b_pl, b_pr, b_ql, b_qr from west to
+       east, facing in pairs across 12 um channels), and the round-message registers along the notch edge
+   * - Notch
+     - Left free for the transcript node
+
+Every macro keeps a halo of 1.5 um. Pins: clocks, resets, APB and scan on the west edge; s_axis_* on
+the south edge west of m_axis_*; tr_msg_* on the notch's horizontal inner edge and tr_chal_* on its
+vertical inner edge. Signals route on M1 to M7.
+
+The power grid has M1 and M2 rails along the rows, M5 vertical and M6 horizontal straps at a 5.4 um
+pitch, M7 straps under the M9 straps (pdngen finds no connection between parallel M6 and M8 straps
+without them), and an M8/M9 mesh at a 21.6 um pitch whose M9 straps are the block's power pins. Set B's
+buses leave the south-east arm westward on M6 over its macros, so set B has its own grid with an M6 pair
+every 16.8 um. The SRAMs' supply pins on M4 are taken up by M5. The trial global route of run r02 put
+501 of set B's nets on the 944 usable M6 tracks over the westernmost bank, with no overflow.
+
+Clock tree
+----------
+
+clk enters on the west edge and drives a tree over all three quadrants, built with clock wires
+estimated on M5 and large LVT buffers. The SRAM clock pins hang on the register tree and are tapped
+early, which adds hold margin at the SRAM inputs and the same time to the read path. pclk has its own
+small tree at the west edge. Clock gates (scu_clock_gate) cover each bank's read register, the lane, the
+round sums, the challenge register and the entries of the stream buffers.
