@@ -52,8 +52,8 @@ check-floorplan: place
 	    --min-routing-layer M1 --max-routing-layer M7
 
 # what continuous integration runs
-ci: model bench mutants early check-floorplan
-	@echo "ci: 5 passed, 0 failed"
+ci: model bench mutants coverage early check-floorplan
+	@echo "ci: 6 passed, 0 failed"
 
 test: ci
 

@@ -767,6 +767,128 @@ package scu_bench_pkg;
       expect_stream(model.beats, {what, " DRAIN"});
     endtask
 
+    // Round sums whose additions carry through runs of ones. With w = 256 and every r_j = 1/2 at k = 8,
+    // eq is 1, and with qL = 0, qR = 1 and pL[2x] = pL[2x+1] the round-1 term of pair x is pL[2x] at every
+    // point. The terms therefore choose the additions of each coordinate's accumulators. In each pattern
+    // every bit propagates a carry except those that generate or kill one: a generate next to a kill, a
+    // lone generate, a kill at bit 0 under a generate at bit 30, a kill at bit 30, or none (a + b = p).
+    localparam int CARRY_LAYERS = 2;
+    localparam int CARRY_PAIRS = 128;
+
+    function automatic void carry_sequence(input int coordinate, ref element_t terms [$]);
+      logic [30:0] generates [$];
+      logic [30:0] kills [$];
+      coordinate_t sum;
+      coordinate_t term;
+      coordinate_t target;
+      coordinate_t addend;
+      element_t value;
+      int found;
+
+      // generate next to a kill, lone generate, the ends of the word, every bit propagating
+      for (int i = 0; i < 30; i++) begin
+        generates.push_back(31'(1) << i);
+        kills.push_back(31'(1) << (i + 1));
+        generates.push_back(31'(1) << (i + 1));
+        kills.push_back(31'(1) << i);
+      end
+      for (int i = 0; i < 31; i++) begin
+        generates.push_back(31'(1) << i);
+        kills.push_back('0);
+      end
+      generates.push_back(31'(1) << 30);
+      kills.push_back(31'(1));
+      generates.push_back('0);
+      kills.push_back(31'(1) << 30);
+      repeat (2) begin
+        generates.push_back('0);
+        kills.push_back('0);
+      end
+
+      // each pattern fits a sum with ones where it generates and zeros where it kills; when none left
+      // fits, a term first moves the sum to one that fits the next
+      foreach (terms[n]) begin
+        if (n % CARRY_PAIRS == 0)
+          sum = '0;
+        found = -1;
+        foreach (generates[i]) begin
+          addend = (~sum & ~generates[i] & ~kills[i]) | generates[i];
+          if ((sum & generates[i]) == generates[i] && (sum & kills[i]) == 0 && addend != MODULUS) begin
+            found = i;
+            term = addend;
+            break;
+          end
+        end
+        if (found >= 0) begin
+          generates.delete(found);
+          kills.delete(found);
+        end else if (generates.size() > 0) begin
+          target = (coordinate_t'(random_below(MODULUS)) | generates[0]) & ~kills[0];
+          term = m31_sub(target, sum);
+        end else begin
+          term = coordinate_t'(random_below(MODULUS));
+        end
+        value = terms[n];
+        value[coordinate] = term;
+        terms[n] = value;
+        sum = m31_add(sum, term);
+      end
+      check(generates.size() == 0, $sformatf("%0d carry patterns do not fit the carry layers", generates.size()));
+    endfunction
+
+    task automatic carry_layers(input string what);
+      element_t terms [$];
+      beat_t beats [$];
+      word_t eq_words [$];
+      word_t prove_words [$];
+      scu_reference model;
+      string name;
+
+      for (int n = 0; n < CARRY_LAYERS * CARRY_PAIRS; n++)
+        terms.push_back(ZERO);
+      for (int coordinate = 0; coordinate < 4; coordinate++)
+        carry_sequence(coordinate, terms);
+
+      // child 4x + 2e is entry 2x + e of the left banks, so pair x holds term x in pL twice
+      for (int layer = 0; layer < CARRY_LAYERS; layer++) begin
+        name = $sformatf("%s, layer %0d", what, layer + 1);
+        beats.delete();
+        for (int child = 0; child < 4 * CARRY_PAIRS; child++) begin
+          if (child % 2 == 0)
+            beats.push_back(pack_beat(terms[layer * CARRY_PAIRS + child / 4], ZERO));
+          else
+            beats.push_back(pack_beat(random_element(), ONE));
+        end
+        eq_words.delete();
+        prove_words.delete();
+        eq_words.push_back(pack_word(124'd256));
+        for (int j = 0; j <= 8; j++) begin
+          if (j > 0)
+            eq_words.push_back(pack_word(124'(31'h4000_0000)));
+          prove_words.push_back(random_word());
+        end
+
+        model = new;
+        model.load(8, beats);
+        model.eq(8, eq_words);
+        foreach (model.eq_table[x])
+          check(model.eq_table[x] == ONE, $sformatf("%s: reference eq[%0d] is not 1", name, x));
+        model.prove(8, prove_words);
+
+        send_packet(beats);
+        run_command(LOAD, 8, {name, " LOAD"}, 20000);
+        node_sequence(eq_words);
+        run_command(EQ, 8, {name, " EQ"}, 20000);
+        node_prove(prove_words);
+        run_command(PROVE, 8, {name, " PROVE"}, 100000);
+        expect_messages(model.messages, {name, " PROVE"});
+        check_fold_latency(8, name);
+        model.drain(0);
+        run_command(DRAIN, 0, {name, " DRAIN"}, 20000);
+        expect_stream(model.beats, {name, " DRAIN"});
+      end
+    endtask
+
     task automatic load_and_drain(input int k, input beat_t beats [$], input string what);
       send_packet(beats);
       run_command(LOAD, k, {what, " LOAD"}, 20000);
@@ -916,6 +1038,7 @@ package scu_bench_pkg;
     task automatic test_commands();
       beat_t pair [$];
       logic [31:0] value;
+      logic [31:0] command;
 
       start_up();
       set_stalls(100);
@@ -948,6 +1071,7 @@ package scu_bench_pkg;
       run_command(DRAIN, 7, "k=7 DRAIN", 20000);
       expect_stream(layer8.build, "DRAIN k=7 after BUILD k=8");
       sumcheck_layer(layer8, "k=8");
+      carry_layers("carry patterns");
 
       // illegal sizes and unknown codes, from a known state
       two_random_beats(pair);
@@ -977,6 +1101,24 @@ package scu_bench_pkg;
         apb_access(1, address, 32'hffff_ffff);
         check(apb_error, $sformatf("write to unmapped 0x%03h without apb_slverr", address));
       end
+
+      // an address with bits 1:0 set is not mapped either; a write there must not reach the register
+      read_register(ADDRESS_COMMAND, command);
+      for (int index = 0; index <= 8; index++)
+        for (int offset = 1; offset < 4; offset++) begin
+          logic [11:0] address;
+          address = 12'(4 * index + offset);
+          apb_access(0, address, 0);
+          check(apb_error && apb_read_data == 0,
+                $sformatf("read of misaligned 0x%03h: data 0x%0h slverr %b", address, apb_read_data, apb_error));
+          apb_access(1, address, index == 1 ? {20'h0, 4'h0, 5'h0, 3'(DRAIN)} : 32'h0);
+          check(apb_error, $sformatf("write to misaligned 0x%03h without apb_slverr", address));
+        end
+      wait_clk(100);
+      expect_quiet("misaligned COMMAND writes");
+      expect_register(ADDRESS_COMMAND, command, "COMMAND after misaligned writes");
+      expect_register(ADDRESS_IRQ_ENABLE, 32'h3, "IRQ_ENABLE after misaligned writes");
+      expect_register(ADDRESS_IRQ_STATUS, 32'h0, "IRQ_STATUS after misaligned writes");
       write_register(ADDRESS_IRQ_ENABLE, 32'hffff_ffff);
       expect_register(ADDRESS_IRQ_ENABLE, 32'h3, "IRQ_ENABLE unused bits");
       write_register(ADDRESS_IRQ_STATUS, 32'h2);
@@ -1460,7 +1602,13 @@ package scu_bench_pkg;
           message_limit = message_count + random_below(4);
           node_prove(layer2.challenges);
           write_command(PROVE, 2);
-          wait_clk(100 + random_below(200));
+
+          // the reset falls while a message is held and its round waits for the challenge
+          wait_until(MESSAGE_COUNT, message_limit, 2000, what);
+          wait_clk(1);
+          while (!tr_msg_valid_seen)
+            @(core_edge);
+          wait_clk(random_below(200));
         end
         default: begin
           what = {what, " (EQ k=8)"};
@@ -1482,6 +1630,14 @@ package scu_bench_pkg;
         settle_interrupts(0, what);
         expect_quiet({what, ", after the core reset"});
         load_and_drain(2, layer2.load, {what, ", clean after the reset"});
+
+        // FOLD_LATENCY belongs to PROVE alone, so a challenge and set writes from other commands leave
+        // it at its reset value even where the reset cut a round waiting for its challenge
+        node_sequence(layer2.eq);
+        run_command(EQ, 2, {what, " EQ after the reset"}, 20000);
+        run_command(BUILD, 2, {what, " BUILD after the reset"}, 20000);
+        expect_stream(layer2.build, {what, " BUILD after the reset"});
+        expect_register(ADDRESS_FOLD_LATENCY, 32'h0, {what, ": FOLD_LATENCY after EQ and BUILD"});
       end else begin
         // the command goes on; its result is complete and correct
         check_after_reset(core, apb, what);
