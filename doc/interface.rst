@@ -75,7 +75,8 @@ Ports
      - in, out
      - 8
      - 
-     - Scan chains; scan_out is 0 in the RTL
+     - Scan chains, stitched in the layout; scan_out is 0 in the RTL and carries the chains' ends in
+       the netlist, so its value in functional use is undefined
    * - s_axis_tdata, s_axis_tvalid, s_axis_tlast, s_axis_tready
      - in, out
      - 256, 1

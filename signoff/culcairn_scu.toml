@@ -1,10 +1,18 @@
 include = "signoff/culcairn_scu.limits.toml"
 design = "design.json"
+# about 91,000 placed instances: every tool gets four times its usual time
+patience = 4
 
 [files]
 synth = "build/flow/results/asap7/culcairn_scu/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/culcairn_scu/base/6_final.odb"
 gds = "build/flow/results/asap7/culcairn_scu/base/6_final.gds"
+
+# activity of the 256-point PROVE in the workload run
+[power]
+workload = "test=workload"
+from_ns = "layer_start_ns"
+to_ns = "layer_end_ns"
 
 [[macro]]
 name = "fakeram_256x128"

@@ -105,8 +105,6 @@ module culcairn_scu_tb;
                              s_axis_tready, m_axis_tvalid, tr_msg_valid, tr_chal_ready));
       if ($isunknown({s_axis_tready, m_axis_tvalid, m_axis_tlast, tr_msg_valid, tr_msg_last, tr_chal_ready}))
         bench.fail("unknown handshake output");
-      if (scan_out !== 8'h00)
-        bench.fail("scan_out is not 0");
     end
 
     // interrupt timing
