@@ -36,11 +36,9 @@ floorplan: flow-floorplan
 
 place: flow-place
 
-route:
-	$(ORFS) route
+route: flow-route
 
-final:
-	$(ORFS) finish
+final: flow-final
 
 # constraints and taps on the placed database, in every mode and corner
 early: place
@@ -57,9 +55,31 @@ ci: model bench mutants coverage early check-floorplan
 
 test: ci
 
-# full sign-off from a clean checkout
-signoff: final
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES)
+# the project's own checks on the final layout, with the parasitics that the sign-off run extracted
+FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
+SIGNOFF_OUT := build/signoff/culcairn_scu
+SDC := flow/constraints/culcairn_scu.sdc
+SPEF_SLOW := $(SIGNOFF_OUT)/parasitics/SS.spef
+SPEF_FAST := $(SIGNOFF_OUT)/parasitics/FF.spef
+
+own:
+	python3 scripts/loop_report.py $(FINAL_ODB) $(SDC) --spef-slow $(SPEF_SLOW) --spef-fast $(SPEF_FAST) \
+	    --work build/own/loop_report
+	openroad -python -no_splash -exit scripts/vt_mix.py $(FINAL_ODB)
+	openroad -python -no_splash -exit scripts/utilization.py $(FINAL_ODB)
+	CLOCK_DB=$(FINAL_ODB) CLOCK_SDC=$(SDC) CLOCK_SPEF_SLOW=$(SPEF_SLOW) CLOCK_SPEF_FAST=$(SPEF_FAST) \
+	    openroad -no_init -no_splash -exit scripts/clock_report.tcl
+	scripts/xprop_sim.sh
+	python3 tests/scan/scan_shift.py $(FINAL_ODB) $(FLOW_REPORTS)/scan_chains.rpt
+	openroad -python -exit flow/scripts/check_floorplan.py $(FINAL_ODB) \
+	    --min-routing-layer M1 --max-routing-layer M7 --growth 10
+
+# full sign-off from a clean checkout: the flow to GDS, the sign-off command, then the own checks
+signoff: flow-final
+	status=0; \
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) own || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/flow build/signoff
