@@ -3,10 +3,14 @@ design = "design.json"
 # about 91,000 placed instances: every tool gets four times its usual time
 patience = 4
 
+# the flow's variant whose layout is judged; make builds "base"
+[vars]
+variant = "base"
+
 [files]
 synth = "build/flow/results/asap7/culcairn_scu/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/culcairn_scu/base/6_final.odb"
-gds = "build/flow/results/asap7/culcairn_scu/base/6_final.gds"
+odb = "build/flow/results/asap7/culcairn_scu/$variant/6_final.odb"
+gds = "build/flow/results/asap7/culcairn_scu/$variant/6_final.gds"
 
 # activity of the 256-point PROVE in the workload run
 [power]
