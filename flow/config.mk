@@ -46,3 +46,21 @@ export REMOVE_ABC_BUFFERS = 1
 export POST_GLOBAL_PLACE_TCL = $(wildcard $(SCU_FLOW_DIR)/scripts/scan_stitch.tcl)
 export POST_RESIZE_TCL = $(SCU_FLOW_DIR)/scripts/place_repair.tcl
 export SKIP_REPORT_METRICS = 1
+
+# Clock tree
+# Timing repair runs in POST_CTS_TCL, after the SRAM taps and with port budgets against the built tree
+export SCU_SDC := $(SDC_FILE)
+export PRE_CTS_TCL = $(SCU_FLOW_DIR)/scripts/cts_prepare.tcl
+export POST_CTS_TCL = $(SCU_FLOW_DIR)/scripts/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+# Large LVT buffers, and no non-default rule, since repair after the tree stops on the rule's nets (ODB-0445)
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+  -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L
+
+# Routing
+export MAX_ROUTING_LAYER = M7
+
+# Final
+export PRE_FINAL_REPORT_TCL = $(SCU_FLOW_DIR)/scripts/final_prepare.tcl
+# The kit ships the SRAM as an abstract without layout, so it stays an empty cell in the GDS
+export GDS_ALLOW_EMPTY = fakeram_256x128
