@@ -36,3 +36,13 @@ One row per run that decided something. Figures at SS unless noted; slacks in ps
      - 
      - 91,230 instances
      - r02_placement.rst
+   * - r03
+     - def52ab
+     - routed, filled, GDS; sign-off groups
+     - -39.6
+     - -1,096
+     - -24.1 (shift), -10.4 (FF)
+     - 0
+     - 0 (router)
+     - 101,056 instances
+     - r03_first_route.rst
