@@ -32,7 +32,8 @@ A cover marked open has no test or run yet.
      - A gated valid flop keeps its value through a reset and a stale beat leaves afterwards
      - serious
      - Every clock gate's enable includes the internal reset
-     - Testbench reset runs in mid-traffic with back-pressure; gate simulation from random starts (open)
+     - Testbench reset runs in mid-traffic with back-pressure; signoff's gate simulation of the
+       synthesized and routed netlists from three random starts and all ones, run r03 (24 of 24 pass)
    * - R4
      - A handshake completes at the first edge after reset is asserted while the logic resets
      - serious
@@ -89,7 +90,8 @@ A cover marked open has no test or run yet.
      - With the SRAM clock tapped early, hold at the SRAM inputs at FF is only a few ps
      - minor
      - Hold buffers at the SRAM inputs are allowed
-     - Hold at FF in sign-off, per SRAM input group (open)
+     - Hold at FF per SRAM input group, run r03: address 36.3 ps, write enable 63.5, chip enable 44.7,
+       write data 5.2
    * - S1
      - The challenge link has no boundary: after an error in EQ, leftover challenges become the next
        command's w and r1
