@@ -69,4 +69,18 @@ Open after this run: setup and hold slack, clock skew at the port registers, thr
 limit, the missing port buffer on scan_in[5]. The fix is an ECO stage on the routed database; the tree
 itself needs the SRAM taps moved closer and the gated branches balanced in the next full run.
 
+Single-cycle loops (scripts/loop_report.py on the routed database with signoff's extracted SPEF),
+the head of the table and its totals::
+
+    loop group                                   bits  setup SS ps  hold FF ps  exceptions
+    g_lane[0].u_lane/product[123:0]               124        269.2        49.0  none
+    u_round_sum/sums[123:0]                       124        302.9        40.6  none
+    u_round_sum/sums[371:248]                     124        351.1        38.7  none
+    u_round_sum/sums[247:124]                     124        366.1        39.1  none
+    5172 loop flip-flops of 11928 in 133 groups, worst setup 249.3 ps at SS, worst hold 27.3 ps at FF
+    loop report: PASS
+
+The other loops are enabled registers, whose hold multiplexer feeds Q back to D. The scan shift
+simulation of the routed netlist (tests/scan/scan_shift.py) passed all eight chains.
+
 .. image:: r03/routed.png
