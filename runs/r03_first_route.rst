@@ -62,7 +62,9 @@ enable 44.7 ps, write data 5.2 ps. All are met, write data with little margin.
 
 Sign-off groups that passed on this layout: size, structure, equivalence, crossings, gate simulation
 (24 of 24 runs, synthesized and final netlists, random and all-ones starts), placement, grid, macros,
-parasitics, corners. Own scripts: Vt mix SLVT 18.8% (limit 32%), utilization 57.1% of the L core after
+parasitics, corners, routing, sdc, constrained, exceptions, power (107 mW on the PROVE window, 70 mW of
+it the SRAMs' estimate), LVS, and DRC (the kit's deck on 131 of the die's 651 windows; 58,400 markers in
+15 rules that stock blocks break too are not judged). Own scripts: Vt mix SLVT 18.8% (limit 32%), utilization 57.1% of the L core after
 routing, the floorplan and scan check and the four-state simulation passed.
 
 Open after this run: setup and hold slack, clock skew at the port registers, three pins over the slew
