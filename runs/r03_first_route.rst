@@ -85,4 +85,14 @@ the head of the table and its totals::
 The other loops are enabled registers, whose hold multiplexer feeds Q back to D. The scan shift
 simulation of the routed netlist (tests/scan/scan_shift.py) passed all eight chains.
 
+Clock insertion and skew at the register clock pins (scripts/clock_report.tcl, func mode, SPEF)::
+
+    clock report func slow, parasitics from SPEF
+      clock  sinks     min    mean     max    skew   pins   slew ps  worst slew at
+      clk    11790   363.7   389.4   449.8    86.2  15192     130.5  u_bank_a_pr_clock_buffer/A
+      pclk     129    96.0    97.3    98.8     2.8    196      29.7  clkbuf_3_6_0_pclk/A
+
+The script first printed these figures in ns under a ps heading, because read_spef set the session's
+time unit from the SPEF; it now sets the unit back to ps after reading the SPEF.
+
 .. image:: r03/routed.png

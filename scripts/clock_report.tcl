@@ -67,6 +67,8 @@ read_sdc $::env(CLOCK_SDC)
 # Parasitics
 if {$spef ne ""} {
   read_spef $spef
+  # the SPEF's time unit would otherwise become the unit of every figure below
+  set_cmd_units -time ps
   set parasitics "SPEF"
 } else {
   source $platform/setRC.tcl
