@@ -46,3 +46,13 @@ One row per run that decided something. Figures at SS unless noted; slacks in ps
      - 0 (router)
      - 101,056 instances
      - r03_first_route.rst
+   * - r04
+     - 95d718d
+     - ECO round on r03, rerouted, GDS
+     - -43.4 (OpenRCX)
+     - -498
+     - -15.3
+     - 
+     - 0 (router)
+     - 
+     - r04_eco_round1.rst
