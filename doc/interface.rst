@@ -131,7 +131,8 @@ Registers
 ---------
 
 The APB slave runs on pclk. Every access is a 32-bit word access. An access completes in its access
-phase with no wait state, except writes to COMMAND and ERROR (see below).
+phase with no wait state, except while a request to the core is open, when every access takes one
+wait state, and writes to COMMAND and ERROR, which wait as described below.
 
 .. list-table::
    :header-rows: 1
@@ -225,7 +226,8 @@ The cases in which requests can meet are settled as follows.
      - The second waits until the first has been acted on, then is refused (busy) if the first is still
        running
    * - A read of any register during a command
-     - Always allowed, with no wait state; status fields come from the latest snapshot
+     - Always allowed, with one wait state while a request is open; status fields come from the latest
+       snapshot
    * - IRQ_STATUS or IRQ_ENABLE written during a command
      - Takes effect in pclk at once; the core is not involved
    * - Back-pressure on both streams and both transcript links at once
