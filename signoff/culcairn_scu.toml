@@ -3,9 +3,9 @@ design = "design.json"
 # about 91,000 placed instances: every tool gets four times its usual time
 patience = 4
 
-# the flow's variant whose layout is judged; make builds "base"
+# the flow's variant whose layout is judged; make builds "base" and, from it, "eco"
 [vars]
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/flow/results/asap7/culcairn_scu/base/1_2_yosys.v"
@@ -62,10 +62,3 @@ scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "asynchronous reset ports, each synchronized into both clocks by scu_reset_sync"
-
-# Hierarchical synthesis names a register that drives a module output by its instance path, where the
-# RTL read flat names it by the top-level net, and Yosys re-encodes the one-hot selects of the lane and
-# the operand unit, so these registers have no partner by name.
-[[retimed]]
-registers = ["clear_mask", "command_code", "command_size", "form_a_point", "form_a_table", "form_addend", "form_b_point", "form_b_source", "form_b_table", "set_a_write_sel0", "set_b_write_sel0", "g_lane[0].u_lane.pass_now", "u_operand.issue_addend_select", "u_operand.issue_b_source", "u_operand.value_addend", "u_operand.value_b_source"]
-reason = "registers renamed by hierarchical synthesis or re-encoded by Yosys; their fan-out rests on the random runs"
