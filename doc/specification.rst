@@ -384,8 +384,10 @@ The power grid has M1 and M2 rails along the rows, M5 vertical and M6 horizontal
 pitch, M7 straps under the M9 straps (pdngen finds no connection between parallel M6 and M8 straps
 without them), and an M8/M9 mesh at a 21.6 um pitch whose M9 straps are the block's power pins. Set B's
 buses leave the south-east arm westward on M6 over its macros, so set B has its own grid with an M6 pair
-every 16.8 um. The SRAMs' supply pins on M4 are taken up by M5. The trial global route of run r02 put
-501 of set B's nets on the 944 usable M6 tracks over the westernmost bank, with no overflow.
+every 8.4 um, which costs about 35 of the cut's tracks. The SRAMs' supply pins on M4 are taken up by M5.
+The trial global route of run r02 put 501 of set B's nets on the 944 usable M6 tracks over the
+westernmost bank, with no overflow. With an M6 pair every 16.8 um, as in run r03, the static drop at
+that bank was 3.01% of VDD; at 8.4 um it is 2.03% (run r05, on the placed database).
 
 Clock tree
 ----------

@@ -23,7 +23,8 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Set B: set B's buses leave the south-east arm westward on M6 over these macros, so their own grid
-# has an M6 strap pair every 16.8 um in place of the core grid's 5.4 um
+# has an M6 strap pair every 8.4 um in place of the core grid's 5.4 um. At 16.8 um the drop at the
+# westernmost bank was 3.01%, at 8.4 um 2.03%, for about 35 of the cut's 944 tracks
 set set_b {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram_256x128" && [regexp {u_bank_b_(pl|pr|ql|qr)(/|$)} [$inst getName]]} {
@@ -32,7 +33,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 define_pdn_grid -name set_b -voltage_domains CORE -macro -instances $set_b -halo {0 0 0 0} -grid_over_boundary
 add_pdn_stripe -grid set_b -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid set_b -layer M6 -width 0.288 -spacing 0.096 -pitch 16.8 -offset 8.0
+add_pdn_stripe -grid set_b -layer M6 -width 0.288 -spacing 0.096 -pitch 8.4 -offset 4.0
 add_pdn_stripe -grid set_b -layer M7 -width 0.544 -spacing 2.656 -pitch 21.6 -offset 5.928
 add_pdn_connect -grid set_b -layers {M4 M5}
 add_pdn_connect -grid set_b -layers {M5 M6}
