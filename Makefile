@@ -56,7 +56,7 @@ ci: model bench mutants coverage early check-floorplan
 test: ci
 
 # the project's own checks on the final layout, with the parasitics that the sign-off run extracted
-FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
+FINAL_ODB := $(ECO_RESULTS)/6_final.odb
 SIGNOFF_OUT := build/signoff/culcairn_scu
 SDC := flow/constraints/culcairn_scu.sdc
 SPEF_SLOW := $(SIGNOFF_OUT)/parasitics/SS.spef
@@ -74,10 +74,11 @@ own:
 	openroad -python -exit flow/scripts/check_floorplan.py $(FINAL_ODB) \
 	    --min-routing-layer M1 --max-routing-layer M7 --growth 10
 
-# full sign-off from a clean checkout: the flow to GDS, the sign-off command, then the own checks
-signoff: flow-final
+# full sign-off from a clean checkout: the flow to GDS with the ECO, the sign-off command, then the own checks
+# (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
+signoff: flow-eco
 	status=0; \
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own || status=1; \
 	exit $$status
 

@@ -1,9 +1,19 @@
-# ECO on the routed block against sign-off's extracted parasitics
+# ECO on the routed block against extracted parasitics, in two sessions of one corner each
+# The port budgets count from the registers' mean clock arrival, which sign-off takes with one corner
+# loaded. With both corners in one session, the fast corner's reference lies about 40 ps late, which hides
+# input hold misses. So setup is repaired with the slow corner alone (step setup), then hold with the
+# fast corner alone (step hold), which also legalizes, reroutes and fills.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db {*}[hier_options] $::env(SCU_ECO_SOURCE)/6_1_fill.odb
+set step $::env(SCU_ECO_STEP)
+set record $::env(RESULTS_DIR)/5_4_eco_changes.tcl
+if {$step eq "setup"} {
+  read_db {*}[hier_options] $::env(SCU_ECO_ODB)
+} else {
+  read_db {*}[hier_options] $::env(RESULTS_DIR)/5_4_eco_setup.odb
+}
 
 # Constraints after the tree
 # SDC_FILE is unset in this stage, so the flow passes the constraints as SCU_SDC
@@ -11,10 +21,7 @@ set ::clock_tree_built 1
 source $::env(SCU_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
-
-# Sign-off parasitics, SS for the slow corner and FF for the fast one
-read_spef -corner slow $::env(SCU_SIGNOFF_PARASITICS)/SS.spef
-read_spef -corner fast $::env(SCU_SIGNOFF_PARASITICS)/FF.spef
+read_spef $::env(SCU_ECO_SPEF)
 
 proc report_eco_timing {label} {
   puts "ECO timing $label"
@@ -22,14 +29,13 @@ proc report_eco_timing {label} {
   report_tns -max -digits 1
   report_worst_slack -min -digits 1
   report_tns -min -digits 1
-  report_checks -path_delay max -scenes slow -format end -group_path_count 5 -digits 1
-  report_checks -path_delay min -scenes fast -format end -group_path_count 5 -digits 1
+  report_checks -path_delay max -format end -group_path_count 5 -digits 1
+  report_checks -path_delay min -format end -group_path_count 5 -digits 1
   report_check_types -max_slew -violators -digits 3
 }
-report_eco_timing "before repair"
+report_eco_timing "before $step repair"
 
 # Cells and net connections before the edits
-remove_fillers
 set block [ord::get_db_block]
 set old_masters {}
 foreach inst [$block getInsts] {
@@ -45,32 +51,84 @@ foreach net [$block getNets] {
   }
 }
 
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
+if {$step eq "hold"} {
+  source $::env(FASTROUTE_TCL)
+  global_route -start_incremental
+}
 
-# Port buffer
-# buffer_ports left scan_in[5] unbuffered, and sign-off's electrical check wants a cell between port and logic
-insert_buffer -net [get_nets {scan_in[5]}] -buffer_cell BUFx4f_ASAP7_75t_R \
-  -buffer_name scan_in_5_port_buffer -net_name scan_in_5_buffered
-
-# Slew, setup and hold
-repair_design -verbose
-repair_timing -setup -verbose
-repair_timing -hold -hold_margin 5 -verbose
-
-# Legalize new and resized cells only
-set locked {}
-set changed_cells {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED"} {
+# Clock network held
+# Rerouting a clock net moves its latencies, which the repair cannot see, so clock nets and their drivers
+# keep their masters and wires. In the setup step the registers keep their masters too, since a resized
+# register would move its clock pin. The hold step leaves them free, because a register that may not be
+# touched also refuses a buffer ahead of its data pin.
+set held {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
     continue
   }
-  if {[dict exists $old_masters $name] && [dict get $old_masters $name] eq [[$inst getMaster] getName]} {
+  $net setDoNotTouch 1
+  lappend held $net
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || $step eq "setup"} {
+      [$iterm getInst] setDoNotTouch 1
+      lappend held [$iterm getInst]
+    }
+  }
+}
+
+# Repair
+# New nets have no wire until they are routed, so the repair aims above zero. The setup step keeps
+# every buffer, since the changes are found by comparing cells and pins.
+if {$step eq "setup"} {
+  repair_design -verbose
+  repair_timing -setup -setup_margin $::env(SCU_ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
+} else {
+  repair_timing -hold -hold_margin $::env(SCU_ECO_HOLD_MARGIN) -verbose
+}
+foreach object $held {
+  $object setDoNotTouch 0
+}
+
+# Cells and nets changed by this step and the one before
+set changed_cells {}
+set changed_nets {}
+if {$step eq "hold"} {
+  source $record
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $old_masters $name] || [dict get $old_masters $name] ne [[$inst getMaster] getName]} {
+    dict set changed_cells $name 1
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $old_pins $name] || [dict get $old_pins $name] ne [net_pins $net]} {
+    dict set changed_nets $name 1
+  }
+}
+puts "ECO cells new or resized: [dict size $changed_cells]"
+report_eco_timing "after $step repair, new nets unwired"
+
+if {$step eq "setup"} {
+  set stream [open $record w]
+  puts $stream [list set changed_cells $changed_cells]
+  puts $stream [list set changed_nets $changed_nets]
+  close $stream
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_setup.odb
+  exit
+}
+
+# Legalize new and resized cells only
+remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed_cells [$inst getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
-  } else {
-    dict set changed_cells $name 1
   }
 }
 detailed_placement
@@ -78,16 +136,14 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-puts "ECO cells new or resized: [dict size $changed_cells]"
 
 # Wires of nets whose pins changed or moved
-set changed_nets 0
+set rerouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
-  set name [$net getName]
-  set changed [expr {![dict exists $old_pins $name] || [dict get $old_pins $name] ne [net_pins $net]}]
+  set changed [dict exists $changed_nets [$net getName]]
   foreach iterm [$net getITerms] {
     if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
       set changed 1
@@ -96,12 +152,10 @@ foreach net [$block getNets] {
   set wire [$net getWire]
   if {$changed && $wire ne "NULL"} {
     odb::dbWire_destroy $wire
-    incr changed_nets
+    incr rerouted
   }
 }
-puts "ECO nets rerouted: $changed_nets"
-
-report_eco_timing "after repair, sign-off parasitics on unchanged nets"
+puts "ECO nets rerouted: $rerouted"
 
 # Routing
 global_route -end_incremental
