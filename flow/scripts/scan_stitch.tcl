@@ -235,11 +235,22 @@ for {set i 0} {$i < $chain_count} {incr i} {
   if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
     utl::error FLW 815 "Port scan_in\[$i\] or scan_out\[$i\] is missing."
   }
-  set net [$scan_in getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "scan_in\[$i\]"]
-    $scan_in connect $net
+  set port_net [$scan_in getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block "scan_in\[$i\]"]
+    $scan_in connect $port_net
   }
+
+  # scan_in reaches the chain through a buffer at the port, since port buffering ran before the stitch
+  set first [lindex $chain 0]
+  regexp {_(ASAP7_75t_\w+)$} [[$first getMaster] getName] -> flavour
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_$flavour] "scan_in_buffer_$i"]
+  set pin_box [$scan_in getBBox]
+  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "scan_in_buffered_$i"]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $net
   foreach inst $chain {
     set si [$inst findITerm SI]
     $si disconnect
