@@ -8,7 +8,7 @@ CONFIG := signoff/culcairn_scu.toml
 include flow/Makefile.inc
 
 .PHONY: all test ci model vectors bench mutants coverage synth floorplan place route final \
-        early check-floorplan own signoff clean
+        early check-floorplan own views signoff clean
 
 all: final
 
@@ -74,12 +74,25 @@ own:
 	openroad -python -exit flow/scripts/check_floorplan.py $(FINAL_ODB) \
 	    --min-routing-layer M1 --max-routing-layer M7 --growth 10
 
+# hand-off views from the final layout and sign-off's parasitics, a timing model per corner in its own session
+VIEWS := build/views
+VIEWS_RUN = VIEWS_DB=$(FINAL_ODB) VIEWS_SDC=$(SDC) VIEWS_DIR=$(VIEWS) \
+  openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/scripts/views.tcl
+
+views:
+	test -f $(FINAL_ODB) && test -f $(SPEF_SLOW) && test -f $(SPEF_FAST)
+	$(VIEWS_RUN)
+	VIEWS_CORNER=slow VIEWS_SPEF=$(SPEF_SLOW) $(VIEWS_RUN)
+	VIEWS_CORNER=fast VIEWS_SPEF=$(SPEF_FAST) $(VIEWS_RUN)
+	python3 scripts/check_views.py $(VIEWS)
+
 # full sign-off from a clean checkout: the flow to GDS with the ECO, the sign-off command, then the own checks
 # (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
 signoff: flow-eco
 	status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own || status=1; \
+	$(MAKE) views || status=1; \
 	exit $$status
 
 clean:

@@ -352,7 +352,7 @@ L core of 45,300 um2. Rounded to the row grid, the core bounding box is 301.32 x
 100.44 um tall and the L core is 45,397 um2. A 1.08 um margin surrounds the core, so the die corners are
 (0, 0), (303.48, 0), (303.48, 102.60), (152.82, 102.60), (152.82, 203.04) and (0, 203.04) in um. The
 arms must be at least 85 um tall for a standing SRAM with its halo, so set B fits the south-east arm.
-The die's bounding box is 61,618 um2 and the L die 46,214 um2.
+The die's bounding box is 61,618 um2 and the L die 46,486 um2.
 
 The RTL froze at commit 074360d, and this outline froze with it. From then on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit.

@@ -27,11 +27,15 @@ if {$flow} {
 }
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
-set_load 10 [all_outputs]
-if {!$shift} {
-  # the transcript node abuts the notch; in shift the tester loads every port alike
-  set_load 4 [get_ports tr_* -filter "direction == output"]
+# The timing views are written without them, since the model would add the driving cell to every arc and
+# gives each output as a table of its load
+if {![info exists ::timing_views]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+  set_load 10 [all_outputs]
+  if {!$shift} {
+    # the transcript node abuts the notch; in shift the tester loads every port alike
+    set_load 4 [get_ports tr_* -filter "direction == output"]
+  }
 }
 
 # Derates
