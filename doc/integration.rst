@@ -7,19 +7,40 @@ rules are in the interface document, the design in the specification.
 Views
 -----
 
-The hand-off is the GDS, the LEF abstract, the gate-level netlist, SPEF, Liberty timing models for SS
-and FF, and the SDC of each mode (func, shift), all to be built by ``make`` from this repository. The
-view targets are not written yet, so no view has been delivered. Each Liberty model will be written in
-a session with its corner alone, so that the fast model carries the fast clock-to-output delays. The
-SRAMs inside the macro have a typical view only, so every figure that depends on them carries a 10%
-derate and is an estimate.
+The hand-off is the GDS, the LEF abstract, the gate-level netlist (with and without supply pins), SPEF
+and Liberty timing models for SS and FF, and the SDC. ``make views`` writes them to ``build/views`` from
+the final layout and sign-off's extraction, and ``scripts/check_views.py`` checks them against the die
+and against each other. The models are for the func mode. Each is written in a session with its corner
+alone, so that the fast model carries the fast clock-to-output delays, and from the constraints without
+driving cell and loads, which the model would otherwise fold into every arc. The SRAMs inside the macro
+have a typical view only, so every figure that depends on them carries a 10% derate and is an estimate.
+
+What the models leave out was measured on the layout of run r03, at each corner:
+
+* Input setup and hold agree with the layout within 1 ps (417 of 421 setup arcs, all 417 hold arcs).
+  The other four are rst_n and presetn, whose bounded delay becomes a plain setup arc.
+* Clock-to-output is optimistic where a port's buffer drives a long wire to the pin, because the model
+  reads that wire as part of the external load: by 71 ps on tr_chal_ready, 44 ps on m_axis_tlast and
+  up to 33 ps on tr_msg_data at SS.
+* Each output has one (late) clock-to-output table. The earliest path of the layout is up to 277 ps
+  earlier at SS (apb_rdata[7]) and 154 ps at FF (tr_msg_valid), so hold on outputs must be judged with
+  that margin or on the netlist and SPEF.
+* The models carry no on-chip-variation derate, and the scan_out arcs appear although the func mode
+  leaves them untimed.
+* The kit's technology LEF has the OVERLAP layer commented out. OpenROAD then drops every obstruction
+  read after it, which is why OVERLAP comes last in the abstract. A technology LEF that defines OVERLAP
+  reads both rectangles of the L.
+
+The SDC sources the sign-off command's helper at_mean_arrival, which counts each port budget from the
+registers' mean clock arrival. A tool without that helper needs those lines given as plain -clock
+delays with the mean insertion delay of the corner added.
 
 Outline and pins
 ----------------
 
 The macro is an L: a 303.48 x 203.04 um bounding box with its north-east quarter, from (152.82, 102.60)
-up, left free for the transcript node. The LEF is to describe the L with overlap geometry, so that the
-notch stays open for placement. The pins are on the following edges.
+up, left free for the transcript node. The LEF describes the L with two rectangles on the OVERLAP layer,
+so that the notch stays open for placement. The pins are on the following edges.
 
 .. list-table::
    :header-rows: 1
