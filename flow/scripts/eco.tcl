@@ -137,7 +137,10 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Wires of nets whose pins changed or moved
+# Wires
+# Nets whose pins changed or moved are routed again globally. Detailed routing redoes every net along
+# its guide, because a new cell beside an old one can take the only access point of the old one's pin,
+# and the router then stops (DRT-1231) on a net that kept its wire.
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
@@ -149,13 +152,13 @@ foreach net [$block getNets] {
       set changed 1
     }
   }
+  incr rerouted $changed
   set wire [$net getWire]
-  if {$changed && $wire ne "NULL"} {
+  if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
-    incr rerouted
   }
 }
-puts "ECO nets rerouted: $rerouted"
+puts "ECO nets with new guides: $rerouted"
 
 # Routing
 global_route -end_incremental
