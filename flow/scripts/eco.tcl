@@ -51,10 +51,9 @@ foreach net [$block getNets] {
   }
 }
 
-if {$step eq "hold"} {
-  source $::env(FASTROUTE_TCL)
-  global_route -start_incremental
-}
+# Each step routes its own changes globally, so that nets made in the setup step have guides
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
 
 # Clock network held
 # Rerouting a clock net moves its latencies, which the repair cannot see, so clock nets and their drivers
@@ -80,7 +79,7 @@ foreach net [$block getNets] {
 # New nets have no wire until they are routed, so the repair aims above zero. The setup step keeps
 # every buffer, since the changes are found by comparing cells and pins.
 if {$step eq "setup"} {
-  repair_design -verbose
+  repair_design -slew_margin 10 -verbose
   repair_timing -setup -setup_margin $::env(SCU_ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
 } else {
   repair_timing -hold -hold_margin $::env(SCU_ECO_HOLD_MARGIN) -verbose
@@ -114,6 +113,7 @@ puts "ECO cells new or resized: [dict size $changed_cells]"
 report_eco_timing "after $step repair, new nets unwired"
 
 if {$step eq "setup"} {
+  global_route -end_incremental
   set stream [open $record w]
   puts $stream [list set changed_cells $changed_cells]
   puts $stream [list set changed_nets $changed_nets]
