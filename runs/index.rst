@@ -56,3 +56,23 @@ One row per run that decided something. Figures at SS unless noted; slacks in ps
      - 0 (router)
      - 
      - r04_eco_round1.rst
+   * - r05
+     - 5c879be, b9b97e8
+     - set B grid variants (drop analysis); two-step ECO trials on r03
+     - -56.7 (trial 3; two nets unrouted)
+     - 
+     - -18.5 (trial 3, FF)
+     - 
+     - 0 (router)
+     - 
+     - r05_ir_probe_and_eco_trials.rst
+   * - r06
+     - f925015
+     - make signoff from a clean checkout: GDS, every sign-off group, own scripts
+     - -39.6
+     - -1,096
+     - -24.1 (shift), -10.4 (FF)
+     - 0
+     - 0 (router), deck passed
+     - 95,091 placed
+     - r06_clean_signoff_f925015.rst
