@@ -394,6 +394,11 @@ Clock tree
 
 clk enters on the west edge and drives a tree over all three quadrants, built with clock wires
 estimated on M5 and large LVT buffers. The SRAM clock pins hang on the register tree and are tapped
-early, which adds hold margin at the SRAM inputs and the same time to the read path. pclk has its own
-small tree at the west edge. Clock gates (scu_clock_gate) cover each bank's read register, the lane, the
-round sums, the challenge register and the entries of the stream buffers.
+early, which adds hold margin at the SRAM inputs and the same time to the read path. Each SRAM is fed by
+its own chain of buffers from a pin of the tree, one buffer every 45 um at most, routed around the
+macros. The chains aim at 50 ps ahead of the registers' mean at SS and 35 ps at FF, since being ahead
+shrinks to about 70% from SS to FF, and the macro's inputs need 50 ps of hold. pclk has its own small
+tree at the west edge. Clock gates (scu_clock_gate) cover each bank's read register, the lane, the
+round sums, the challenge register and the entries of the stream buffers. The challenge register's
+flip-flops lie in two groups, the data at the notch and three control flip-flops beside the sequencer,
+so the second group gets a copy of the gate after placement, on the same enables.
