@@ -40,8 +40,8 @@ the mean clock arrival (at_mean_arrival). With both corners in one session the r
 about 40 ps late at FF, so input hold at FF looked 40 ps better than sign-off's (flow report of r03:
 reference at 277.8 ps, sign-off's FF reference u_drainer/g_entry[3].data[170] at 237.4 ps). The ECO
 now runs in two sessions: setup with the slow corner alone, then hold with the fast corner alone, which
-also legalizes, routes and fills. Clock nets and their drivers are held (and the registers in the
-setup step), so the tree keeps its wires.
+also legalizes, routes and fills. Clock nets are held, so the repair neither buffers nor rewires
+the tree.
 
 The trials ran on r03's routed database with sign-off's SPEF, 4 threads, from 00:18 to 02:23 UTC, then sign-off's timing group.
 

@@ -55,23 +55,15 @@ foreach net [$block getNets] {
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
-# Clock network held
-# Rerouting a clock net moves its latencies, which the repair cannot see, so clock nets and their drivers
-# keep their masters and wires. In the setup step the registers keep their masters too, since a resized
-# register would move its clock pin. The hold step leaves them free, because a register that may not be
-# touched also refuses a buffer ahead of its data pin.
+# Clock nets held
+# The repair would otherwise buffer or rewire the tree's nets, whose latencies it cannot judge. Cells on
+# the tree stay free, since a cell that may not be touched also refuses a buffer ahead of its data pins
+# (RSZ-3006 on a clock gate's SE pin).
 set held {}
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  $net setDoNotTouch 1
-  lappend held $net
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] || $step eq "setup"} {
-      [$iterm getInst] setDoNotTouch 1
-      lappend held [$iterm getInst]
-    }
+  if {[$net getSigType] eq "CLOCK"} {
+    $net setDoNotTouch 1
+    lappend held $net
   }
 }
 
