@@ -69,10 +69,12 @@ foreach net [$block getNets] {
 
 # Repair
 # New nets have no wire until they are routed, so the repair aims above zero. The setup step keeps
-# every buffer, since the changes are found by comparing cells and pins.
+# every buffer, since the changes are found by comparing cells and pins, and copies no gate: a copy
+# stands at its original's place, far from the loads it takes over, with wires the repair cannot see
+# (in run r07 one such BUFx4 took 125 ps on the worst path after routing).
 if {$step eq "setup"} {
   repair_design -slew_margin 10 -verbose
-  repair_timing -setup -setup_margin $::env(SCU_ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
+  repair_timing -setup -setup_margin $::env(SCU_ECO_SETUP_MARGIN) -skip_buffer_removal -skip_gate_cloning -verbose
 } else {
   repair_timing -hold -hold_margin $::env(SCU_ECO_HOLD_MARGIN) -verbose
 }
