@@ -76,3 +76,23 @@ One row per run that decided something. Figures at SS unless noted; slacks in ps
      - 0 (router), deck passed
      - 95,091 placed
      - r06_clean_signoff_f925015.rst
+   * - r07
+     - 9c8b79f, ECO of 8d429cc
+     - make signoff from a clean checkout with the ECO: GDS, every sign-off group, own scripts, views
+     - -37.4 (-23.2 before the ECO)
+     - -1,581
+     - -19.1 (one scan hop)
+     - 0
+     - 0 (router), deck passed
+     - 97,325 placed
+     - r07_clean_signoff_eco.rst
+   * - r08
+     - 9e9be06
+     - clock tree alone on r03's placement (new SRAM taps and challenge gate)
+     - +0.1 (after the tree's repair)
+     - 
+     - +10.0
+     - 
+     - 
+     - 
+     - r08_clock_tree_taps.rst
