@@ -89,6 +89,12 @@ net, the clock nets too, is routed again along its guide, the tree's arrivals mo
 The clock-pin slew at the challenge register is the fault that run r08's tree fixes; this run was built
 before it. The port-register skew passed (44.6 ps against 50).
 
+The project's own scripts on the ECO layout: loop report PASS (5,167 loop flip-flops in 133 groups, worst
+setup 207.8 ps at SS, worst hold 24.9 ps at FF, no exception), Vt mix PASS (SLVT 18.5% of 97,325 placed
+cells), utilization PASS (57.4% of the L core), clock report PASS (clk skew 91.8 ps at SS and 57.9 ps at
+FF in func; worst clock-tree slew 143.5 ps at SS at clkbuf_0_u_challenge/port_clk/A), four-state
+simulation PASS.
+
 Figures (report.json): 97,325 placed cells, 85,585 synthesized, cell area 13,263 um2, wire length
 703,048 um, clock latency 389 ps and skew 91.8 ps at SS.
 
