@@ -96,3 +96,13 @@ One row per run that decided something. Figures at SS unless noted; slacks in ps
      - 
      - 
      - r08_clock_tree_taps.rst
+   * - r09
+     - 048bb1c
+     - r08's tree routed; sign-off timing group on the layout before the ECO
+     - -32.5
+     - -285
+     - -0.95 (FF), -2.6 (shift)
+     - 0
+     - 
+     - 
+     - r09_routed_new_tree.rst
