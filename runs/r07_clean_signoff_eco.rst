@@ -93,7 +93,14 @@ The project's own scripts on the ECO layout: loop report PASS (5,167 loop flip-f
 setup 207.8 ps at SS, worst hold 24.9 ps at FF, no exception), Vt mix PASS (SLVT 18.5% of 97,325 placed
 cells), utilization PASS (57.4% of the L core), clock report PASS (clk skew 91.8 ps at SS and 57.9 ps at
 FF in func; worst clock-tree slew 143.5 ps at SS at clkbuf_0_u_challenge/port_clk/A), four-state
-simulation PASS.
+simulation PASS, scan shift 8 of 8 chains on the ECO netlist, floorplan and scan check PASS (57.1%,
+98,229 nets on M1 to M7). ``make views`` then wrote the hand-off views and its check passed::
+
+    culcairn_scu_ss.lib: 884 pins, 838 setup and hold arcs, 433 clocked outputs, PVT_0P63V_100C
+    culcairn_scu_ff.lib: 884 pins, 838 setup and hold arcs, 433 clocked outputs, PVT_0P77V_0C
+    views: PASS (884 ports, die 46486.3 um2 in 2 OVERLAP rectangles)
+
+The target ended with exit 1, from the sign-off verdict, after 138 minutes from the ECO stage.
 
 Figures (report.json): 97,325 placed cells, 85,585 synthesized, cell area 13,263 um2, wire length
 703,048 um, clock latency 389 ps and skew 91.8 ps at SS.
