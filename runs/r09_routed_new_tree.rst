@@ -40,5 +40,34 @@ u_sequencer/tag_accumulate into u_fold's write data.
 
 Open on this layout before the ECO: setup -32.5 ps (44 endpoints), hold -0.95 ps at FF on two endpoints
 and -2.6 ps in shift, and 40 pins above the 0.32 ns slew limit at SS (worst 0.337 ns in the lane; 50 at
-FF, worst 0.358 ns), which the ECO's slew repair is there to take. The ECO, sign-off on its layout and
-the own scripts of this run had not finished when this record was written.
+FF, worst 0.358 ns), which the ECO's slew repair is there to take.
+
+The ECO of this run, without gate copies, did not converge either (flow's reports, extracted):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup WNS / TNS at SS
+     - Hold WNS
+   * - Before the ECO (both corners)
+     - -32.5 / -285 ps
+     - -1.7 ps
+   * - Setup step, slow corner alone, new nets unwired
+     - +15.1 ps (163 cells resized, 15 buffers)
+     - 
+   * - Hold step, fast corner alone, new nets unwired
+     - 
+     - -8.2 to +12.0 ps, 1,281 hold buffers
+   * - After routing every net again (both corners)
+     - -34.2 / -933 ps
+     - -17.3 ps
+
+Detailed routing of the hold step converged (30,003 violations after the first pass, 0 at the end).
+The worst setup path after it, u_sequencer/tag_combine to u_fold/set_b_write_data0[53], passes
+u_fold/split, a BUFx2 that the setup step added to split loads, at 55 ps with 84 ps of slew into
+16.8 fF, and its launch clock arrives 53 ps after the capture clock. Both ECO runs (r07, r09) show the
+same pattern: the repair is blind to the wires of the cells it adds, and routing every net again,
+the clock nets too, moves the tree's arrivals after the hold repair. A next ECO needs a second round
+against the new extraction, or routing that leaves untouched nets and the clock nets in place. Sign-off
+on this run's ECO layout and its own scripts had not finished when this record was written.
