@@ -98,11 +98,11 @@ One row per run that decided something. Figures at SS unless noted; slacks in ps
      - r08_clock_tree_taps.rst
    * - r09
      - 048bb1c
-     - r08's tree routed; sign-off timing group on the layout before the ECO
-     - -32.5
-     - -285
-     - -0.95 (FF), -2.6 (shift)
+     - r08's tree routed and the ECO; sign-off timing before the ECO, whole sign-off after it
+     - -32.5 before, -34.2 after the ECO
+     - -285 before, -933 after
+     - -2.6 before, -17.3 after
      - 0
      - 
-     - 
+     - 97,137 placed
      - r09_routed_new_tree.rst

@@ -69,5 +69,24 @@ u_fold/split, a BUFx2 that the setup step added to split loads, at 55 ps with 84
 16.8 fF, and its launch clock arrives 53 ps after the capture clock. Both ECO runs (r07, r09) show the
 same pattern: the repair is blind to the wires of the cells it adds, and routing every net again,
 the clock nets too, moves the tree's arrivals after the hold repair. A next ECO needs a second round
-against the new extraction, or routing that leaves untouched nets and the clock nets in place. Sign-off
-on this run's ECO layout and its own scripts had not finished when this record was written.
+against the new extraction, or routing that leaves untouched nets and the clock nets in place.
+
+The whole sign-off run on the ECO layout (06:43 to 07:13 UTC; the clone's pending list was the one of
+commit c3b5810, with the rows of run r03)::
+
+    SIGNOFF FAIL culcairn_scu (not signed off): 23 passed; failed: rtl, ir, clocks; open: slack,
+    electrical, record
+
+rtl, ir and clocks failed only on their stale rows; their items passed (IR 2.03%, clock-pin slew
+24.8 ps at TT, port-register skew 22.9 ps at SS, clk skew 55.3 ps). Open::
+
+    fail setup/func/SS: -0.034227 ns, u_sequencer/tag_combine$_SDFF_PP0_/QN to
+         u_fold/set_b_write_data0[53]$_DFFE_PP_/D; 102 of 25084 endpoints miss, by 0.9332 ns in all
+    fail hold/func/SS: -0.01078 ns, g_lane[0].u_lane/operand_now[104]$_DFF_P_/QN to
+         u_operand/issue_addend_select[5]$_DFFE_PP_/SI; 1 of 25076 endpoints miss
+    fail slew/func/SS: 3 pins over; worst g_lane[0].u_lane/place13859/A 0.3224 ns (at most 0.32)
+    fail slew/func/FF: 9 pins over; worst g_lane[0].u_lane/_41936_/A 0.3245 ns (at most 0.32)
+    run error runs/signoff.csv has no row for culcairn_scu (the file came with a later commit)
+
+Figures: 97,137 placed cells, power 107.3 mW, hold -17.3 ps at worst (FF). The own scripts of this run
+had not finished when this record was written.
