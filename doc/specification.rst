@@ -234,6 +234,14 @@ f3 = f1 + 2d, and the second the Karatsuba pre-adds a0 + a1 and b0 + b1, because
 adds do not fit one cycle at SS. The addend of a write (f0, pR[e] or eq[x]) travels in a delay line
 beside its product, so that the fold unit adds it in the cycle the product completes.
 
+The sequencer's operand selects (table and point of each operand) and the tag bits that steer the fold
+unit's data (hold, accumulate, combine, parent, expand, term and an eq write) each drive over 100 gates
+across a unit 130 um wide. In runs r07 and r09 a single register for each could not reach them within
+the cycle, and those paths set the worst setup slack. The sequencer therefore keeps one registered copy of
+each for every coordinate (four), and each coordinate's 31-bit slice in the operand and fold units reads
+only its own copy. The copies load the same value in the same cycle as the register they replace, and
+synthesis keeps them apart (the keep attribute), so cycle behaviour is unchanged.
+
 The equality bank is read and written in the fold and expand passes. Its writes wait in a small buffer
 for a cycle without a read. This is safe because entry x is written only after entries 2x and 2x+1 (or
 entry x in the expansion) have been read, and no later read of the pass touches a written entry.

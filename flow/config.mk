@@ -28,6 +28,9 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export HOLD_SLACK_MARGIN = 10
+# Every repair before detailed routing aims this far above zero, the gap between the estimates and the
+# extraction measured on run r09 (see the specification, wire parasitics)
+export SETUP_SLACK_MARGIN = 20
 
 # Floorplan
 # Core height from 'outline.py derive' on the floorplan: cells with scan flip-flops and nine SRAMs at 53% of the L

@@ -203,10 +203,10 @@ module culcairn_scu
   logic                    advance;
   logic                    flush;
   logic [LANES-1:0]        form_lanes;
-  logic [5:0]              form_a_table;
-  logic [4:0]              form_a_point;
-  logic [2:0]              form_b_table;
-  logic [3:0]              form_b_point;
+  logic [COORDINATES-1:0][5:0] form_a_table;
+  logic [COORDINATES-1:0][4:0] form_a_point;
+  logic [COORDINATES-1:0][2:0] form_b_table;
+  logic [COORDINATES-1:0][3:0] form_b_point;
   logic [2:0]              form_b_source;
   logic [5:0]              form_addend;
   logic [LANES-1:0]        issue;
@@ -216,8 +216,6 @@ module culcairn_scu
   logic [LANES-1:0]        lane_product_valid;
 
   // product tags and fold controls
-  logic                    tag_hold;
-  logic                    tag_accumulate;
   logic                    tag_parent;
   logic                    tag_combine;
   logic                    tag_sum;
@@ -226,6 +224,7 @@ module culcairn_scu
   logic [4:0]              tag_target;
   logic [1:0]              tag_point;
   logic [7:0]              tag_address;
+  fold_select_t [COORDINATES-1:0] fold_select;
   logic [7:0]              expand_half;
   logic                    load_write;
   logic [8:0]              load_child;
@@ -407,8 +406,6 @@ module culcairn_scu
     .form_b_point          (form_b_point),
     .form_b_source         (form_b_source),
     .form_addend           (form_addend),
-    .tag_hold              (tag_hold),
-    .tag_accumulate        (tag_accumulate),
     .tag_parent            (tag_parent),
     .tag_combine           (tag_combine),
     .tag_sum               (tag_sum),
@@ -417,6 +414,7 @@ module culcairn_scu
     .tag_target            (tag_target),
     .tag_point             (tag_point),
     .tag_address           (tag_address),
+    .fold_select           (fold_select),
     .expand_half           (expand_half),
     .load_write            (load_write),
     .load_child            (load_child),
@@ -556,8 +554,6 @@ module culcairn_scu
     .lane_product           (lane_product),
     .lane_product_valid     (lane_product_valid),
     .issue_addend           (issue_addend),
-    .tag_hold               (tag_hold),
-    .tag_accumulate         (tag_accumulate),
     .tag_parent             (tag_parent),
     .tag_combine            (tag_combine),
     .tag_sum                (tag_sum),
@@ -566,6 +562,7 @@ module culcairn_scu
     .tag_target             (tag_target),
     .tag_point              (tag_point),
     .tag_address            (tag_address),
+    .fold_select            (fold_select),
     .expand_half            (expand_half),
     .load_write             (load_write),
     .load_child             (load_child),

@@ -16,8 +16,6 @@ module scu_fold
   input  logic [LANES-1:0][123:0] lane_product,
   input  logic [LANES-1:0]       lane_product_valid,
   input  logic [123:0]           issue_addend,
-  input  logic                   tag_hold,
-  input  logic                   tag_accumulate,
   input  logic                   tag_parent,
   input  logic                   tag_combine,
   input  logic                   tag_sum,
@@ -26,6 +24,7 @@ module scu_fold
   input  logic [4:0]             tag_target,
   input  logic [1:0]             tag_point,
   input  logic [7:0]             tag_address,
+  input  fold_select_t [COORDINATES-1:0] fold_select,
   input  logic [7:0]             expand_half,
   input  logic                   load_write,
   input  logic [8:0]             load_child,
@@ -70,6 +69,7 @@ module scu_fold
 );
 
   // Tag target is one-hot: pl, pr, ql, qr, eq. A parent goes left for pl, right for pr.
+  // The data multiplexers of each coordinate take the tag from that coordinate's copy in fold_select.
 
   localparam int LANE_LATENCY = 8;
 
@@ -117,19 +117,23 @@ module scu_fold
       product = product | ({124{lane_product_valid[lane]}} & lane_product[lane]);
   end
 
-  assign first_operand = (tag_accumulate | tag_combine) ? hold : addend_line[LANE_LATENCY-1];
-  assign second_operand = tag_expand ? ~product : product;
-
   always_comb begin
-    for (int coordinate = 0; coordinate < 4; coordinate++)
+    for (int coordinate = 0; coordinate < COORDINATES; coordinate++) begin
+      first_operand[31*coordinate +: 31] = (fold_select[coordinate].accumulate | fold_select[coordinate].combine)
+                                           ? hold[31*coordinate +: 31] : addend_line[LANE_LATENCY-1][31*coordinate +: 31];
+      second_operand[31*coordinate +: 31] = fold_select[coordinate].expand ? ~product[31*coordinate +: 31]
+                                                                           : product[31*coordinate +: 31];
       sum[31*coordinate +: 31] = canonical_add(first_operand[31*coordinate +: 31], second_operand[31*coordinate +: 31]);
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (tag_hold)
-      hold <= product;
-    else if (tag_accumulate)
-      hold <= sum;
+    for (int coordinate = 0; coordinate < COORDINATES; coordinate++) begin
+      if (fold_select[coordinate].hold)
+        hold[31*coordinate +: 31] <= product[31*coordinate +: 31];
+      else if (fold_select[coordinate].accumulate)
+        hold[31*coordinate +: 31] <= sum[31*coordinate +: 31];
+    end
   end
 
   // writes to the other set, or LOAD beats to the active set
@@ -155,25 +159,30 @@ module scu_fold
     write_p_right = 1'b0;
     write_q_right = 1'b0;
     write_address = tag_address;
-    write_p_data = sum;
-    write_q_data = sum;
     write_set_b = ~active_set;
+    for (int coordinate = 0; coordinate < COORDINATES; coordinate++) begin
+      write_p_data[31*coordinate +: 31] = sum[31*coordinate +: 31];
+      write_q_data[31*coordinate +: 31] = sum[31*coordinate +: 31];
+      if (load_write) begin
+        write_p_data[31*coordinate +: 31] = load_numerator[31*coordinate +: 31];
+        write_q_data[31*coordinate +: 31] = load_denominator[31*coordinate +: 31];
+      end else if (fold_select[coordinate].parent) begin
+        write_p_data[31*coordinate +: 31] = hold[31*coordinate +: 31];
+        write_q_data[31*coordinate +: 31] = product[31*coordinate +: 31];
+      end
+    end
     if (load_write) begin
       write_p = 1'b1;
       write_q = 1'b1;
       write_p_right = load_child[0];
       write_q_right = load_child[0];
       write_address = load_child[8:1];
-      write_p_data = load_numerator;
-      write_q_data = load_denominator;
       write_set_b = active_set;
     end else if (tag_parent) begin
       write_p = 1'b1;
       write_q = 1'b1;
       write_p_right = tag_target[1];
       write_q_right = tag_target[1];
-      write_p_data = hold;
-      write_q_data = product;
     end else if (set_word) begin
       write_p = ~word_slot;
       write_q = word_slot;
@@ -251,17 +260,20 @@ module scu_fold
       if (kept_valid[0]) begin
         next_valid[1] = 1'b1;
         next_address[1] = tag_address;
-        next_data[1] = sum;
       end else begin
         next_valid[0] = 1'b1;
         next_address[0] = tag_address;
-        next_data[0] = sum;
       end
     end
     if (second_push) begin
       next_valid[1] = 1'b1;
       next_address[1] = second_address;
-      next_data[1] = product;
+    end
+    for (int coordinate = 0; coordinate < COORDINATES; coordinate++) begin
+      if (fold_select[coordinate].expand | fold_select[coordinate].eq_sum)
+        next_data[kept_valid[0]][31*coordinate +: 31] = sum[31*coordinate +: 31];
+      if (fold_select[coordinate].expand)
+        next_data[1][31*coordinate +: 31] = product[31*coordinate +: 31];
     end
   end
 
@@ -324,14 +336,18 @@ module scu_fold
   end
 
   always_ff @(posedge clk) begin
-    if (drain_delay[1]) begin
-      drain_beat_numerator <= drain_numerator;
-      drain_beat_denominator <= drain_denominator;
+    if (drain_delay[1])
       drain_beat_poison <= drain_parity_error;
-    end else if (tag_parent) begin
-      drain_beat_numerator <= hold;
-      drain_beat_denominator <= product;
+    else if (tag_parent)
       drain_beat_poison <= 1'b0;
+    for (int coordinate = 0; coordinate < COORDINATES; coordinate++) begin
+      if (drain_delay[1]) begin
+        drain_beat_numerator[31*coordinate +: 31] <= drain_numerator[31*coordinate +: 31];
+        drain_beat_denominator[31*coordinate +: 31] <= drain_denominator[31*coordinate +: 31];
+      end else if (fold_select[coordinate].parent) begin
+        drain_beat_numerator[31*coordinate +: 31] <= hold[31*coordinate +: 31];
+        drain_beat_denominator[31*coordinate +: 31] <= product[31*coordinate +: 31];
+      end
     end
   end
 
@@ -344,10 +360,11 @@ module scu_fold
   end
 
   always_ff @(posedge clk) begin
-    if (tag_term) begin
+    if (tag_term)
       term_point <= tag_point;
-      term_value <= product;
-    end
+    for (int coordinate = 0; coordinate < COORDINATES; coordinate++)
+      if (fold_select[coordinate].term)
+        term_value[31*coordinate +: 31] <= product[31*coordinate +: 31];
   end
 
   assign busy = set_write | eq_write | (|buffer_valid) | term_valid | drain_beat_valid | (|drain_delay);

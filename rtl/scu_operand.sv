@@ -30,10 +30,10 @@ module scu_operand
   input  logic               advance,
   input  logic               flush,
   input  logic [LANES-1:0]   form_lanes,
-  input  logic [5:0]         form_a_table,
-  input  logic [4:0]         form_a_point,
-  input  logic [2:0]         form_b_table,
-  input  logic [3:0]         form_b_point,
+  input  logic [COORDINATES-1:0][5:0] form_a_table,
+  input  logic [COORDINATES-1:0][4:0] form_a_point,
+  input  logic [COORDINATES-1:0][2:0] form_b_table,
+  input  logic [COORDINATES-1:0][3:0] form_b_point,
   input  logic [2:0]         form_b_source,
   input  logic [5:0]         form_addend,
   output logic [LANES-1:0]   issue,
@@ -81,28 +81,19 @@ module scu_operand
   endfunction
 
   // e0, e1, f2 = 2 e1 - e0, f3 = 3 e1 - 2 e0 or d = e1 - e0 as three rows, one carry-save layer and one add
-  function automatic logic [123:0] interpolate(input logic [123:0] low, input logic [123:0] high,
-                                               input logic [4:0] point);
-    logic [123:0] value;
-    for (int coordinate = 0; coordinate < 4; coordinate++) begin
-      logic [30:0] f0;
-      logic [30:0] f1;
-      logic [30:0] first;
-      logic [30:0] second;
-      logic [30:0] third;
-      logic [30:0] save;
-      logic [30:0] carry;
-      f0 = low[31*coordinate +: 31];
-      f1 = high[31*coordinate +: 31];
-      first = ({COORD_BITS{point[0]}} & f0) | ({COORD_BITS{point[1] | point[3] | point[4]}} & f1)
-              | ({COORD_BITS{point[2]}} & rotate_left(f1, 1));
-      second = ({COORD_BITS{point[2] | point[4]}} & ~f0) | ({COORD_BITS{point[3]}} & rotate_left(f1, 1));
-      third = {COORD_BITS{point[3]}} & rotate_left(~f0, 1);
-      save = first ^ second ^ third;
-      carry = rotate_left((first & second) | (first & third) | (second & third), 1);
-      value[31*coordinate +: 31] = reduce_pair(save, carry);
-    end
-    return value;
+  function automatic logic [30:0] interpolate(input logic [30:0] f0, input logic [30:0] f1, input logic [4:0] point);
+    logic [30:0] first;
+    logic [30:0] second;
+    logic [30:0] third;
+    logic [30:0] save;
+    logic [30:0] carry;
+    first = ({COORD_BITS{point[0]}} & f0) | ({COORD_BITS{point[1] | point[3] | point[4]}} & f1)
+            | ({COORD_BITS{point[2]}} & rotate_left(f1, 1));
+    second = ({COORD_BITS{point[2] | point[4]}} & ~f0) | ({COORD_BITS{point[3]}} & rotate_left(f1, 1));
+    third = {COORD_BITS{point[3]}} & rotate_left(~f0, 1);
+    save = first ^ second ^ third;
+    carry = rotate_left((first & second) | (first & third) | (second & third), 1);
+    return reduce_pair(save, carry);
   endfunction
 
   // a0, a1 and a0 + a1 over u
@@ -190,16 +181,34 @@ module scu_operand
   logic [2:0] value_b_source;
   logic [5:0] value_addend;
 
-  assign a_low = ({124{form_a_table[0]}} & pl_entry[0]) | ({124{form_a_table[1]}} & pr_entry[0])
-                 | ({124{form_a_table[2]}} & ql_entry[0]) | ({124{form_a_table[3]}} & qr_entry[0])
-                 | ({124{form_a_table[4]}} & eq_entry[0]);
-  assign a_high = ({124{form_a_table[0]}} & pl_entry[1]) | ({124{form_a_table[1]}} & pr_entry[1])
-                  | ({124{form_a_table[2]}} & ql_entry[1]) | ({124{form_a_table[3]}} & qr_entry[1])
-                  | ({124{form_a_table[4]}} & eq_entry[1]);
-  assign b_low = ({124{form_b_table[0]}} & pr_entry[0]) | ({124{form_b_table[1]}} & ql_entry[0])
-                 | ({124{form_b_table[2]}} & qr_entry[0]);
-  assign b_high = ({124{form_b_table[0]}} & pr_entry[1]) | ({124{form_b_table[1]}} & ql_entry[1])
-                  | ({124{form_b_table[2]}} & qr_entry[1]);
+  // each coordinate has its own copy of the selects
+  for (genvar coordinate = 0; coordinate < COORDINATES; coordinate++) begin : selects
+    localparam int LOW = COORD_BITS * coordinate;
+    logic [5:0] a_table;
+    logic [2:0] b_table;
+
+    assign a_table = form_a_table[coordinate];
+    assign b_table = form_b_table[coordinate];
+    assign a_low[LOW +: 31] = ({31{a_table[0]}} & pl_entry[0][LOW +: 31]) | ({31{a_table[1]}} & pr_entry[0][LOW +: 31])
+                              | ({31{a_table[2]}} & ql_entry[0][LOW +: 31]) | ({31{a_table[3]}} & qr_entry[0][LOW +: 31])
+                              | ({31{a_table[4]}} & eq_entry[0][LOW +: 31]);
+    assign a_high[LOW +: 31] = ({31{a_table[0]}} & pl_entry[1][LOW +: 31]) | ({31{a_table[1]}} & pr_entry[1][LOW +: 31])
+                               | ({31{a_table[2]}} & ql_entry[1][LOW +: 31]) | ({31{a_table[3]}} & qr_entry[1][LOW +: 31])
+                               | ({31{a_table[4]}} & eq_entry[1][LOW +: 31]);
+    assign b_low[LOW +: 31] = ({31{b_table[0]}} & pr_entry[0][LOW +: 31]) | ({31{b_table[1]}} & ql_entry[0][LOW +: 31])
+                              | ({31{b_table[2]}} & qr_entry[0][LOW +: 31]);
+    assign b_high[LOW +: 31] = ({31{b_table[0]}} & pr_entry[1][LOW +: 31]) | ({31{b_table[1]}} & ql_entry[1][LOW +: 31])
+                               | ({31{b_table[2]}} & qr_entry[1][LOW +: 31]);
+
+    // the constant one is 1 in coordinate 0 and 0 elsewhere
+    always_ff @(posedge clk) begin
+      if (advance) begin
+        a_value[LOW +: 31] <= a_table[5] ? 31'(coordinate == 0)
+                                         : interpolate(a_low[LOW +: 31], a_high[LOW +: 31], form_a_point[coordinate]);
+        b_value[LOW +: 31] <= interpolate(b_low[LOW +: 31], b_high[LOW +: 31], {1'b0, form_b_point[coordinate]});
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset || flush)
@@ -210,8 +219,6 @@ module scu_operand
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      a_value <= form_a_table[5] ? 124'd1 : interpolate(a_low, a_high, form_a_point);
-      b_value <= interpolate(b_low, b_high, {1'b0, form_b_point});
       value_b_source <= form_b_source;
       value_addend <= form_addend;
     end

@@ -10,6 +10,18 @@ package scu_pkg;
   localparam int WORD_BITS = 128;
   localparam int BEAT_BITS = 256;
   localparam logic [30:0] MODULUS = 31'h7fff_ffff;
+  localparam int COORDINATES = 4;
+
+  // A product's tag bits that select fold data, copied once for each coordinate
+  typedef struct packed {
+    logic hold;
+    logic accumulate;
+    logic parent;
+    logic combine;
+    logic expand;
+    logic eq_sum;
+    logic term;
+  } fold_select_t;
 
   // banks
   localparam int ADDRESS_BITS = 8;

@@ -77,14 +77,12 @@ module scu_sequencer
   output logic             advance,
   output logic             flush,
   output logic [LANES-1:0] form_lanes,
-  output logic [5:0]       form_a_table,
-  output logic [4:0]       form_a_point,
-  output logic [2:0]       form_b_table,
-  output logic [3:0]       form_b_point,
+  output logic [COORDINATES-1:0][5:0] form_a_table,
+  output logic [COORDINATES-1:0][4:0] form_a_point,
+  output logic [COORDINATES-1:0][2:0] form_b_table,
+  output logic [COORDINATES-1:0][3:0] form_b_point,
   output logic [2:0]       form_b_source,
   output logic [5:0]       form_addend,
-  output logic             tag_hold,
-  output logic             tag_accumulate,
   output logic             tag_parent,
   output logic             tag_combine,
   output logic             tag_sum,
@@ -93,6 +91,7 @@ module scu_sequencer
   output logic [4:0]       tag_target,
   output logic [1:0]       tag_point,
   output logic [7:0]       tag_address,
+  output fold_select_t [COORDINATES-1:0] fold_select,
   output logic [7:0]       expand_half,
   output logic             load_write,
   output logic [8:0]       load_child,
@@ -679,7 +678,7 @@ module scu_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     if (reset || stop) begin
       form_lanes <= '0;
       form_tag <= '0;
@@ -699,17 +698,25 @@ module scu_sequencer
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      form_a_table <= next_a_table;
-      form_a_point <= next_a_point;
-      form_b_table <= next_b_table;
-      form_b_point <= next_b_point;
       form_b_source <= next_b_source;
       form_addend <= next_addend;
     end
   end
 
-  assign tag_hold = tag_line[LANE_LATENCY-1].hold;
-  assign tag_accumulate = tag_line[LANE_LATENCY-1].accumulate;
+  // Operand selects, one copy for each coordinate of the operand unit
+  // Each select drives over 250 gates across the operand unit, and one register could not reach them all
+  // within the cycle (runs r07 and r09). The keep attribute stops synthesis from merging the copies.
+  for (genvar coordinate = 0; coordinate < COORDINATES; coordinate++) begin : operand_selects
+    (* keep *) always_ff @(posedge clk) begin
+      if (advance) begin
+        form_a_table[coordinate] <= next_a_table;
+        form_a_point[coordinate] <= next_a_point;
+        form_b_table[coordinate] <= next_b_table;
+        form_b_point[coordinate] <= next_b_point;
+      end
+    end
+  end
+
   assign tag_parent = tag_line[LANE_LATENCY-1].parent;
   assign tag_combine = tag_line[LANE_LATENCY-1].combine;
   assign tag_sum = tag_line[LANE_LATENCY-1].sum;
@@ -718,6 +725,23 @@ module scu_sequencer
   assign tag_target = tag_line[LANE_LATENCY-1].target;
   assign tag_point = tag_line[LANE_LATENCY-1].point;
   assign tag_address = tag_line[LANE_LATENCY-1].address;
+
+  // Fold data selects, one copy for each coordinate of the fold unit, level with the line's last stage
+  // The fold unit's hold, operand and write-data multiplexers are 124 bits wide (runs r07 and r09).
+  for (genvar coordinate = 0; coordinate < COORDINATES; coordinate++) begin : fold_selects
+    (* keep *) always_ff @(posedge clk) begin
+      if (reset || stop)
+        fold_select[coordinate] <= '0;
+      else
+        fold_select[coordinate] <= '{hold: tag_line[LANE_LATENCY-2].hold,
+                                     accumulate: tag_line[LANE_LATENCY-2].accumulate,
+                                     parent: tag_line[LANE_LATENCY-2].parent,
+                                     combine: tag_line[LANE_LATENCY-2].combine,
+                                     expand: tag_line[LANE_LATENCY-2].expand,
+                                     eq_sum: tag_line[LANE_LATENCY-2].sum & tag_line[LANE_LATENCY-2].target[4],
+                                     term: tag_line[LANE_LATENCY-2].term};
+    end
+  end
 
   // pass start requests of the command steps
   logic start_pass;

@@ -117,3 +117,8 @@ max = 1280
 [[goal]]
 figure = "bench_fold_latency"
 max = 14
+
+# outline frozen with the RTL: the L's bounding box of 303.48 x 203.04 um, from 53% utilization of the L core
+[[goal]]
+figure = "die_area_um2"
+max = 61619

@@ -1,3 +1,3 @@
 # Setup repair on placed wires, ahead of legalization
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose

@@ -2,8 +2,13 @@
 # Chains take one clock each and are cut from a serpentine walk over the placed
 # flops. A synchronizer's stages stay together in stage order, so no chain ends on
 # a first stage. SDFH has only QN, so every flop inverts the shifted bit.
+# The walk takes the flops of one clock gate together, because the tree balances
+# gated against free branches coarsely, and a hop between them missed hold in shift
+# by 17 to 19 ps (runs r07 and r09). The few hops left between branches get a
+# buffer, and hold repair after the tree sees the rest.
 set block [ord::get_db_block]
 set chain_count 8
+set branch_buffer BUFx2
 set first_stage_pattern {(^|[./])u_[a-z0-9_]*sync[a-z0-9_]*[./]stage1\M}
 set report_file $::env(REPORTS_DIR)/scan_chains.rpt
 
@@ -198,7 +203,22 @@ foreach clock $clocks {
     set along [expr {$band % 2 ? -$x : $x}]
     lappend keyed [list $band $along $unit]
   }
-  set walk [lsort -integer -index 0 [lsort -real -index 1 $keyed]]
+  set serpentine [lsort -integer -index 0 [lsort -real -index 1 $keyed]]
+
+  # branches (the net at the clock pins) in the order in which the walk first meets them
+  set branch_order {}
+  foreach item $serpentine {
+    set branch [[[lindex [lindex $item 2] 0] findITerm CLK] getNet]
+    if {![dict exists $branch_order $branch]} {
+      dict set branch_order $branch [dict size $branch_order]
+    }
+  }
+  set ranked {}
+  foreach item $serpentine {
+    set branch [[[lindex [lindex $item 2] 0] findITerm CLK] getNet]
+    lappend ranked [list [dict get $branch_order $branch] {*}$item]
+  }
+  set walk [lmap item [lsort -stable -integer -index 0 $ranked] {lrange $item 1 end}]
 
   # cuts only between units, at the running share of the flops
   set count [dict get $chains_of $clock]
@@ -227,7 +247,7 @@ foreach chain $chains {
 }
 
 # stitch: scan_in[i] -> SI ... QN -> SI ... QN -> scan_out[i]
-set lines [list [format "%-5s %-6s %7s %10s %6s  %-40s %s" chain clock length inversions parity first last]]
+set lines [list [format "%-5s %-6s %7s %10s %6s %8s  %-40s %s" chain clock length inversions parity buffers first last]]
 for {set i 0} {$i < $chain_count} {incr i} {
   set chain [lindex $chains $i]
   set scan_in [$block findBTerm "scan_in\[$i\]"]
@@ -251,10 +271,24 @@ for {set i 0} {$i < $chain_count} {incr i} {
   set net [odb::dbNet_create $block "scan_in_buffered_$i"]
   [$buffer findITerm A] connect $port_net
   [$buffer findITerm Y] connect $net
+  set previous ""
+  set branch_buffers 0
   foreach inst $chain {
     set si [$inst findITerm SI]
     $si disconnect
+    if {$previous ne "" && [[$previous findITerm CLK] getNet] ne [[$inst findITerm CLK] getNet]} {
+      regexp {_(ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> flavour
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster ${branch_buffer}_$flavour] \
+        "scan_branch_buffer_${i}_$branch_buffers"]
+      $buffer setLocation {*}[$inst getLocation]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $net
+      set net [odb::dbNet_create $block "scan_branch_${i}_$branch_buffers"]
+      [$buffer findITerm Y] connect $net
+      incr branch_buffers
+    }
     $si connect $net
+    set previous $inst
     set qn [$inst findITerm QN]
     set net [$qn getNet]
     if {$net eq "NULL"} {
@@ -285,9 +319,9 @@ for {set i 0} {$i < $chain_count} {incr i} {
   [$buffer findITerm Y] connect $port_net
 
   set length [llength $chain]
-  lappend lines [format "%-5d %-6s %7d %10d %6s  %-40s %s" $i [lindex $chain_clocks $i] $length $length \
-    [expr {$length % 2 ? "odd" : "even"}] [[lindex $chain 0] getName] [[lindex $chain end] getName]]
-  utl::info FLW 816 "Scan chain $i: [lindex $chain_clocks $i], $length flops."
+  lappend lines [format "%-5d %-6s %7d %10d %6s %8d  %-40s %s" $i [lindex $chain_clocks $i] $length $length \
+    [expr {$length % 2 ? "odd" : "even"}] $branch_buffers [[lindex $chain 0] getName] [[lindex $chain end] getName]]
+  utl::info FLW 816 "Scan chain $i: [lindex $chain_clocks $i], $length flops, $branch_buffers branch buffers."
 }
 
 set channel [open $report_file w]
