@@ -205,7 +205,7 @@ foreach clock $clocks {
   }
   set serpentine [lsort -integer -index 0 [lsort -real -index 1 $keyed]]
 
-  # branches (the net at the clock pins) in the order in which the walk first meets them
+  # branches (the net at the clock pins) in the order in which the walk first meets them; lsort keeps the walk within one
   set branch_order {}
   foreach item $serpentine {
     set branch [[[lindex [lindex $item 2] 0] findITerm CLK] getNet]
@@ -218,7 +218,7 @@ foreach clock $clocks {
     set branch [[[lindex [lindex $item 2] 0] findITerm CLK] getNet]
     lappend ranked [list [dict get $branch_order $branch] {*}$item]
   }
-  set walk [lmap item [lsort -stable -integer -index 0 $ranked] {lrange $item 1 end}]
+  set walk [lmap item [lsort -integer -index 0 $ranked] {lrange $item 1 end}]
 
   # cuts only between units, at the running share of the flops
   set count [dict get $chains_of $clock]
