@@ -344,11 +344,117 @@ Sizing
 ------
 
 The plan put a lane at 13,000 to 17,000 cells and the block at about 46,000 synthesized cells with two
-lanes. The first synthesis (run r01) gave 111,000 cells at two lanes and 85,500 at one, because a lane
-maps to 25,900 cells and the operand unit, the fold unit and the output buffer are each well above the
-plan. One lane comes nearest the planned 52,000 cells, so LANES = 1. At one lane the cycle goals still
-hold with margin, since the goals scale the figures to two lanes (see Throughput). The placed design
-has about 91,000 instances, well above the plan and below the locked ceiling of 104,000 cells.
+lanes, or about 52,000 placed cells. The first synthesis (run r01) gave 111,000 cells at two lanes and
+85,500 at one, so LANES = 1. At one lane the cycle goals still hold with margin, since the goals scale
+the figures to two lanes (see Throughput).
+
+We count cells as sign-off does. The synthesized size leaves out buffers and ties, which the floorplan
+removes anyway. The placed size counts every placed instance except fill, decap, tap cells and the nine
+SRAMs, so it includes every buffer that placement, the clock tree, hold repair and the ECO add. The
+figures below are from run r09 (the RTL of commit 048bb1c, LANES = 1), counted in run r10.
+
+.. list-table:: Synthesized cells by unit, without buffers and ties
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Unit
+     - Cells
+     - Flip-flops
+     - Cell area (um2)
+   * - Lane (g_lane[0].u_lane)
+     - 23,025
+     - 1,442
+     - 2,928
+   * - Operand unit
+     - 16,642
+     - 2,268
+     - 2,188
+   * - Fold unit
+     - 12,623
+     - 2,413
+     - 1,618
+   * - Drainer
+     - 6,846
+     - 2,273
+     - 1,173
+   * - Round sums
+     - 5,836
+     - 506
+     - 731
+   * - Banks (nine, read registers and parity)
+     - 4,545
+     - 1,143
+     - 759
+   * - Loader
+     - 2,891
+     - 1,015
+     - 468
+   * - Sequencer
+     - 2,559
+     - 512
+     - 342
+   * - Set buses (two)
+     - 1,162
+     - 0
+     - 106
+   * - Command bridge
+     - 696
+     - 173
+     - 93
+   * - Challenge register
+     - 439
+     - 134
+     - 71
+   * - APB registers and reset synchronizers
+     - 271
+     - 48
+     - 34
+   * - Total
+     - 77,535
+     - 11,927
+     - 10,511
+
+The lane, the operand unit and the fold unit hold 67% of the logic, and the operand and fold units are
+each about as large as the plan's whole lane. The flow then adds about 25% to the synthesized count,
+and hold repair is the largest share of it.
+
+.. list-table:: Placed cells of run r09 after its ECO
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Origin
+     - Cells
+     - Share
+   * - Synthesized logic, after 46 unused cells are removed at the floorplan
+     - 77,489
+     - 79.8%
+   * - Slew, load and setup repair (placement, route and ECO)
+     - 7,337
+     - 7.6%
+   * - Port buffers (stream, transcript, APB and scan ports)
+     - 859
+     - 0.9%
+   * - Clock tree, with the SRAM clock chains and one gate copy
+     - 1,768
+     - 1.8%
+   * - Hold buffers (7,864 after the tree, 539 after global route, 1,281 in the ECO)
+     - 9,684
+     - 10.0%
+   * - Placed cells
+     - 97,137
+     - 100%
+
+The planned size at LANES = 1 is therefore about 97,000 placed cells: 77,500 from the RTL and 19,600
+added by the flow. For later estimates we take a placed size of 1.25 times the synthesized cells
+without buffers. At that rate the locked ceiling of 104,000 cells leaves room for about 5,500 more
+synthesized cells. The registered copies of the sequencer's selects (see Product pipeline) add 82 flip-
+flops. The requirements' figure of about 52,000 placed cells is not reached, and the README lists it.
+
+Synthesis runs with ``-noabc``. This option only drops Yosys's generic gate optimization before
+mapping, and the mapping itself is always ABC's timing-driven script at the 1000 ps clock. With that
+optimization the netlist had 1.3% more cells after buffer removal, its worst register path at SS
+without wires had 100 ps less slack, and placement started from a setup WNS of -99 ps on 171 endpoints
+instead of -62 ps on 28 (run r10). We therefore keep ``-noabc``.
 
 Floorplan
 ---------

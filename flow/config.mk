@@ -15,6 +15,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
+# Mapping is always ABC's timing script at ABC_CLOCK_PERIOD_IN_PS. -noabc drops only Yosys's generic ABC
+# pass before it, which gave 1.3% more cells and 100 ps less register slack (run r10).
 export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0

@@ -106,3 +106,13 @@ One row per run that decided something. Figures at SS unless noted; slacks in ps
      - 
      - 97,137 placed
      - r09_routed_new_tree.rst
+   * - r10
+     - 747c2b5
+     - synthesis with Yosys's generic ABC pass, through placement; r09's placed size by origin
+     - -2.63 placed (-1.00 with -noabc)
+     - 
+     - 
+     - 
+     - 
+     - 87,095 placed at 3_place
+     - r10_abc_synthesis.rst
