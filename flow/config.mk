@@ -32,7 +32,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export HOLD_SLACK_MARGIN = 10
 # Every repair before detailed routing aims this far above zero, the gap between the estimates and the
 # extraction measured on run r09 (see the specification, wire parasitics)
-export SETUP_SLACK_MARGIN = 20
+export SCU_SETUP_MARGIN = 20
+export SETUP_SLACK_MARGIN = $(SCU_SETUP_MARGIN)
 
 # Floorplan
 # Core height from 'outline.py derive' on the floorplan: cells with scan flip-flops and nine SRAMs at 53% of the L
