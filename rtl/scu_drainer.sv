@@ -49,6 +49,21 @@ module scu_drainer
   logic [BEAT_BITS-1:0]    next_data;
   logic                    out_valid;
 
+  // pointer and packet state after this cycle, for m_axis_tready low and high
+  typedef struct packed {
+    logic [POINTER_BITS-1:0] read_pointer;
+    logic [POINTER_BITS:0]   count;
+    logic [9:0]              remaining;
+    logic                    out_valid;
+    logic                    credit;
+  } drain_state_t;
+
+  logic [1:0]              ready_load;
+  logic [1:0]              ready_advance;
+  logic [1:0]              ready_pop;
+  drain_state_t [1:0]      candidate;
+  drain_state_t            next_state;
+
   // buffer write
   assign store = beat_valid & receiving;
 
@@ -78,6 +93,47 @@ module scu_drainer
   assign advance = load & has_next;
   assign pop = advance & !aborting;
 
+  // Pointer and packet state are formed for both values of m_axis_tready, and the port only selects
+  // between them. It arrives half a cycle late, and with the port inside the counters' arithmetic these
+  // paths missed setup by 13 ps at global route. The selection is a module of its own, so that
+  // synthesis keeps the port at its select.
+  always_comb begin
+    for (int ready = 0; ready < 2; ready++) begin
+      ready_load[ready] = !out_valid | ready[0];
+      ready_advance[ready] = ready_load[ready] & has_next;
+      ready_pop[ready] = ready_advance[ready] & !aborting;
+
+      candidate[ready].credit = ready_pop[ready];
+      candidate[ready].read_pointer = read_pointer;
+      candidate[ready].count = count;
+      if (abort) begin
+        candidate[ready].read_pointer = '0;
+        candidate[ready].count = '0;
+      end else begin
+        if (ready_pop[ready])
+          candidate[ready].read_pointer = read_pointer + 1'b1;
+        candidate[ready].count = count + store - ready_pop[ready];
+      end
+
+      candidate[ready].remaining = remaining;
+      if (packet_start)
+        candidate[ready].remaining = packet_beats;
+      else if (ready_advance[ready])
+        candidate[ready].remaining = remaining - 1'b1;
+
+      candidate[ready].out_valid = ready_load[ready] ? has_next : out_valid;
+    end
+  end
+
+  scu_ready_select #(
+    .WIDTH ($bits(drain_state_t))
+  ) u_ready_select (
+    .ready        (m_axis_tready),
+    .when_ready   (candidate[1]),
+    .when_waiting (candidate[0]),
+    .selected     (next_state)
+  );
+
   // buffer pointers and packet state
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -88,35 +144,26 @@ module scu_drainer
       aborting <= 1'b0;
       remaining <= '0;
       credit <= 1'b0;
+      out_valid <= 1'b0;
     end else begin
-      credit <= pop;
+      credit <= next_state.credit;
+      read_pointer <= next_state.read_pointer;
+      count <= next_state.count;
+      remaining <= next_state.remaining;
+      out_valid <= next_state.out_valid;
 
       if (abort) begin
         write_pointer <= '0;
-        read_pointer <= '0;
-        count <= '0;
-      end else begin
-        if (store) begin
-          write_pointer <= write_pointer + 1'b1;
-        end
-        if (pop) begin
-          read_pointer <= read_pointer + 1'b1;
-        end
-        count <= count + store - pop;
+      end else if (store) begin
+        write_pointer <= write_pointer + 1'b1;
       end
 
       if (packet_start) begin
         receiving <= !abort;
         aborting <= abort;
-        remaining <= packet_beats;
-      end else begin
-        if (abort) begin
-          receiving <= 1'b0;
-          aborting <= 1'b1;
-        end
-        if (advance) begin
-          remaining <= remaining - 1'b1;
-        end
+      end else if (abort) begin
+        receiving <= 1'b0;
+        aborting <= 1'b1;
       end
     end
   end
@@ -138,14 +185,6 @@ module scu_drainer
   end
 
   // output register
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      out_valid <= 1'b0;
-    end else if (load) begin
-      out_valid <= has_next;
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (load) begin
       m_axis_tdata <= next_data;
