@@ -503,6 +503,22 @@ The trial global route of run r02 put 501 of set B's nets on the 944 usable M6 t
 westernmost bank, with no overflow. With an M6 pair every 16.8 um, as in run r03, the static drop at
 that bank was 3.01% of VDD; at 8.4 um it is 2.03% (run r05, on the placed database).
 
+Setup margin before routing
+---------------------------
+
+Timing repair before detailed routing sees estimated wires, which on this block are optimistic. Run
+r11 timed the 200 worst setup paths of run r09's routed layout again along the same pins with the
+global-route estimate. The clock parts of the estimate and the extraction agree (0.1 ps on average),
+and the data parts differ by 11.4 ps on average and 28.5 ps at the 90th percentile. Wire capacitance
+agrees within 2%, and the gap comes from wire delay on M3, M6 and nets over 100 um. A per-layer scale
+would move the mean and keep the spread, so the flow carries the gap as a margin instead.
+
+Because those 200 paths were chosen as the worst once extracted, they favour the paths that the
+estimate flattered. Over all 1,701 endpoints within 100 ps of failing, the 90th percentile of the gap
+is 15.6 ps, and r09's worst slack moved by 17.9 ps from global route to extraction. Every repair
+before detailed routing (placement, after the tree, after global route) therefore aims 20 ps above zero
+(SCU_SETUP_MARGIN in flow/config.mk), and the ECO repairs the rest against the extraction itself.
+
 Clock tree
 ----------
 

@@ -31,7 +31,7 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export HOLD_SLACK_MARGIN = 10
 # Every repair before detailed routing aims this far above zero, the gap between the estimates and the
-# extraction measured on run r09 (see the specification, wire parasitics)
+# extraction measured on run r09 (run r11; specification, Setup margin before routing)
 export SCU_SETUP_MARGIN = 20
 export SETUP_SLACK_MARGIN = $(SCU_SETUP_MARGIN)
 

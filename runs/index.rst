@@ -116,3 +116,13 @@ One row per run that decided something. Figures at SS unless noted; slacks in ps
      - 
      - 87,095 placed at 3_place
      - r10_abc_synthesis.rst
+   * - r11
+     - 747c2b5
+     - r09's 200 worst paths timed with the global-route and placement estimates against extraction
+     - -9.8 estimated at global route, -32.5 extracted
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r11_estimate_vs_extraction.rst
