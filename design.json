@@ -9,6 +9,7 @@
     "rtl/scu_bank.sv",
     "rtl/scu_set_mux.sv",
     "rtl/scu_loader.sv",
+    "rtl/scu_ready_select.sv",
     "rtl/scu_drainer.sv",
     "rtl/scu_challenge.sv",
     "rtl/scu_apb_regs.sv",
