@@ -333,6 +333,12 @@ SDFH after the floorplan and stitched by location after global placement into ei
 flip-flops have a chain of their own, no chain mixes clocks and no chain ends on a synchronizer's first
 stage. SDFH has only QN, so the chains invert, and the scan shift simulation accounts for it.
 
+The walk takes the flip-flops of one clock branch (one clock gate, or the free tree) together, since
+the tree balances gated against free branches only coarsely. In runs r07 and r09 the one hold miss in
+shift was a hop from the lane's gated branch to the free tree, 17 to 19 ps short at FF. The few hops
+left between branches (about 25) get a BUFx2 when they are stitched, and hold repair after the tree
+sees the rest. The chain report lists these buffers for each chain.
+
 Vt mix
 ------
 
