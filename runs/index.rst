@@ -126,3 +126,13 @@ One row per run that decided something. Figures at SS unless noted; slacks in ps
      - 
      - 
      - r11_estimate_vs_extraction.rst
+   * - r12
+     - b2fbb97
+     - the registered copies from a clean checkout through detailed routing and the final stage
+     - -13.6 at global route, -20.3 extracted
+     - -72
+     - +3.0
+     - 0
+     - 
+     - 
+     - r12_copies_clean_run.rst
