@@ -136,3 +136,13 @@ One row per run that decided something. Figures at SS unless noted; slacks in ps
      - 
      - 
      - r12_copies_clean_run.rst
+   * - r13
+     - 048bb1c, b2fbb97, da4a21e
+     - clock arrival of the sequencer's launches and their captures on r09, r12 and r14
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r13_clock_tree.rst
