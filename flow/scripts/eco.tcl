@@ -1,17 +1,26 @@
-# ECO on the routed block against extracted parasitics, in two sessions of one corner each
-# The port budgets count from the registers' mean clock arrival, which sign-off takes with one corner
-# loaded. With both corners in one session, the fast corner's reference lies about 40 ps late, which hides
-# input hold misses. So setup is repaired with the slow corner alone (step setup), then hold with the
-# fast corner alone (step hold), which also legalizes, reroutes and fills.
+# ECO rounds on the routed block, one corner per session (SCU_ECO_STEP setup at slow, hold at fast)
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set step $::env(SCU_ECO_STEP)
+set round $::env(SCU_ECO_ROUND)
+set step_start [clock seconds]
 set record $::env(RESULTS_DIR)/5_4_eco_changes.tcl
+set history $::env(RESULTS_DIR)/5_4_eco_rounds.tcl
+
+# Database and parasitics of the previous round
 if {$step eq "setup"} {
-  read_db {*}[hier_options] $::env(SCU_ECO_ODB)
+  if {$round == 1} {
+    set odb $::env(SCU_ECO_ODB)
+    set spef $::env(SCU_ECO_SPEF)
+  } else {
+    set odb $::env(RESULTS_DIR)/5_4_eco_round[expr {$round - 1}].odb
+    set spef $::env(RESULTS_DIR)/5_4_eco_round[expr {$round - 1}].spef
+  }
+  read_db {*}[hier_options] $odb
 } else {
+  source $record
   read_db {*}[hier_options] $::env(RESULTS_DIR)/5_4_eco_setup.odb
 }
 
@@ -20,8 +29,49 @@ if {$step eq "setup"} {
 set ::clock_tree_built 1
 source $::env(SCU_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
 set_dont_use $::env(DONT_USE_CELLS)
-read_spef $::env(SCU_ECO_SPEF)
+
+# Parasitics
+# Nets that the repair makes or changes lose their annotation and are estimated from placement, so the
+# estimate is set up ahead of the SPEF, which then annotates every net that kept its wire.
+estimate_parasitics -placement
+read_spef $spef
+set block [ord::get_db_block]
+
+# The SPEF still annotates the nets that the setup step reconnected with their old wires and loads. In
+# run r09's layout one such net kept 21.8 fF where 3.5 fF were left, and hid a 33 ps hold miss. Those
+# nets are estimated from placement again.
+if {$step eq "hold"} {
+  set estimated 0
+  dict for {name value} $changed_nets {
+    set net [get_nets -quiet $name]
+    if {[llength $net] == 1} {
+      est::estimate_parasitic_net $net
+      incr estimated
+    }
+  }
+  sta::delays_invalid
+  puts "ECO nets estimated again: $estimated of [dict size $changed_nets]"
+}
+
+proc placed_cells {block} {
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(FILLER|DECAP|TAPCELL)} [[$inst getMaster] getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc eco_figures {block} {
+  return [list \
+    setup_wns [worst_slack -max] setup_tns [total_negative_slack -max] \
+    hold_wns [worst_slack -min] hold_tns [total_negative_slack -min] \
+    slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
+    fanout [sta::max_fanout_violation_count] cells [placed_cells $block]]
+}
 
 proc report_eco_timing {label} {
   puts "ECO timing $label"
@@ -31,12 +81,67 @@ proc report_eco_timing {label} {
   report_tns -min -digits 1
   report_checks -path_delay max -format end -group_path_count 5 -digits 1
   report_checks -path_delay min -format end -group_path_count 5 -digits 1
-  report_check_types -max_slew -violators -digits 3
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
 }
-report_eco_timing "before $step repair"
+report_eco_timing "round $round, before $step repair"
+
+# Previous round at the slow corner, and the stop rule
+# A round must gain at least SCU_ECO_MIN_GAIN ps of setup slack over the one before for another round
+# to run. The round with the best setup slack is kept, which need not be the last.
+if {$step eq "setup"} {
+  set rounds {}
+  if {[file exists $history]} {
+    source $history
+  }
+  set figures [eco_figures $block]
+  set previous [expr {$round - 1}]
+  dict set rounds $previous slow $figures
+  puts "ECO round $previous at the slow corner: $figures"
+
+  # A round is clean when hold and the slew, capacitance and fanout limits pass at both corners
+  proc clean_round {figures} {
+    foreach corner {slow fast} {
+      set corner_figures [dict get $figures $corner]
+      if {[dict get $corner_figures hold_wns] < 0 || [dict get $corner_figures slew] > 0
+          || [dict get $corner_figures capacitance] > 0 || [dict get $corner_figures fanout] > 0} {
+        return 0
+      }
+    }
+    return 1
+  }
+  set stop ""
+  if {$previous >= $::env(SCU_ECO_ROUNDS)} {
+    set stop "round limit"
+  } elseif {$previous >= 1} {
+    set gain [expr {[dict get $figures setup_wns] - [dict get $rounds [expr {$previous - 1}] slow setup_wns]}]
+    if {[dict get $figures setup_wns] >= 0 && [clean_round [dict get $rounds $previous]]} {
+      set stop "clean"
+    } elseif {$gain < $::env(SCU_ECO_MIN_GAIN)} {
+      set stop [format "setup slack gained %.1f ps" $gain]
+    }
+  }
+
+  set stream [open $history w]
+  puts $stream [list set rounds $rounds]
+  close $stream
+
+  if {$stop ne ""} {
+    # Clean rounds first, then the best setup slack
+    set ranked {}
+    dict for {candidate candidate_figures} $rounds {
+      if {$candidate >= 1} {
+        lappend ranked [list $candidate [clean_round $candidate_figures] [dict get $candidate_figures slow setup_wns]]
+      }
+    }
+    set best [lindex [lsort -integer -decreasing -index 1 [lsort -real -decreasing -index 2 $ranked]] 0 0]
+    puts "ECO stops after round $previous ($stop), keeps round $best"
+    file copy -force $::env(RESULTS_DIR)/5_4_eco_round$best.odb $::env(RESULTS_DIR)/6_1_fill.odb
+    orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+    exit
+  }
+}
 
 # Cells and net connections before the edits
-set block [ord::get_db_block]
 set old_masters {}
 foreach inst [$block getInsts] {
   dict set old_masters [$inst getName] [[$inst getMaster] getName]
@@ -59,41 +164,60 @@ global_route -start_incremental
 # The repair would otherwise buffer or rewire the tree's nets, whose latencies it cannot judge. Cells on
 # the tree stay free, since a cell that may not be touched also refuses a buffer ahead of its data pins
 # (RSZ-3006 on a clock gate's SE pin).
-set held {}
+set clock_nets {}
 foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK"} {
+  if {[$net getSigType] eq "CLOCK" && ![$net isSpecial]} {
     $net setDoNotTouch 1
-    lappend held $net
+    lappend clock_nets $net
   }
 }
 
 # Repair
-# New nets have no wire until they are routed, so the repair aims above zero. The setup step keeps
-# every buffer, since the changes are found by comparing cells and pins, and copies no gate: a copy
-# stands at its original's place, far from the loads it takes over, with wires the repair cannot see
-# (in run r07 one such BUFx4 took 125 ps on the worst path after routing).
+# The port budgets count from the registers' mean clock arrival, which sign-off takes with one corner
+# loaded, so each step repairs with its own corner alone. Slew is repaired at both corners, since the
+# fast corner has pins over the limit that the slow one does not. Hold is repaired at both too, because
+# the scan hops from a lane's gated tree into the free tree miss hold at the slow corner only. The setup
+# step copies no gate: a copy stands at its original's place, far from the loads it takes over (in run
+# r07 one such BUFx4 took 125 ps on the worst path after routing). Nor does it buffer, since buffering
+# builds its trees from the incremental global routes, and in the second round on run r09's layout it
+# stopped on a route that reached one of a net's two pins (RSZ-0074). Nor does it swap pins: a swap
+# reconnects the net, which is then routed again, and in round 1 on r09's layout a 69-pin net routed
+# anew lost 26 ps to a load for the 3 ps that the swap had gained.
+repair_design -slew_margin 10 -verbose
 if {$step eq "setup"} {
-  repair_design -slew_margin 10 -verbose
-  repair_timing -setup -setup_margin $::env(SCU_ECO_SETUP_MARGIN) -skip_buffer_removal -skip_gate_cloning -verbose
+  repair_timing -setup -setup_margin $::env(SCU_ECO_SETUP_MARGIN) -skip_buffer_removal -skip_gate_cloning \
+    -skip_buffering -skip_pin_swap -verbose
+  repair_timing -hold -hold_margin $::env(SCU_ECO_HOLD_MARGIN) -verbose
 } else {
   repair_timing -hold -hold_margin $::env(SCU_ECO_HOLD_MARGIN) -verbose
 }
-foreach object $held {
-  $object setDoNotTouch 0
+foreach net $clock_nets {
+  $net setDoNotTouch 0
 }
 
 # Cells and nets changed by this step and the one before
-set changed_cells {}
-set changed_nets {}
-if {$step eq "hold"} {
-  source $record
+if {$step eq "setup"} {
+  set changed_cells {}
+  set changed_nets {}
+}
+# A swap between Vt flavours keeps the cell's outline and pins, so that cell is neither moved nor
+# routed again, and its nets keep their wires and extracted parasitics.
+proc footprint {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {}
 }
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $old_masters $name] || [dict get $old_masters $name] ne [[$inst getMaster] getName]} {
-    dict set changed_cells $name 1
+  set master [[$inst getMaster] getName]
+  if {![dict exists $old_masters $name]} {
+    dict set changed_cells $name new
+  } elseif {[dict get $old_masters $name] ne $master} {
+    set kind [expr {[footprint [dict get $old_masters $name]] eq [footprint $master] ? "vt" : "resized"}]
+    if {![dict exists $changed_cells $name] || [dict get $changed_cells $name] eq "vt"} {
+      dict set changed_cells $name $kind
+    }
   }
 }
+set vt_swaps [llength [lsearch -all [dict values $changed_cells] vt]]
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
@@ -103,24 +227,76 @@ foreach net [$block getNets] {
     dict set changed_nets $name 1
   }
 }
-puts "ECO cells new or resized: [dict size $changed_cells]"
-report_eco_timing "after $step repair, new nets unwired"
+puts "ECO cells new or resized: [dict size $changed_cells] ($vt_swaps Vt swaps), nets new or reconnected: [dict size $changed_nets]"
+report_eco_timing "round $round, after $step repair"
 
 if {$step eq "setup"} {
   global_route -end_incremental
   set stream [open $record w]
   puts $stream [list set changed_cells $changed_cells]
   puts $stream [list set changed_nets $changed_nets]
+  puts $stream [list set spef $spef]
   close $stream
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco_setup.odb
+  puts "ECO round $round setup step: [expr {[clock seconds] - $step_start}] s"
   exit
 }
 
-# Legalize new and resized cells only
+# Clock wires before routing
+# Each clock net's wire is kept as the list of its paths, points and vias, without the pin and
+# extraction entries that do not change its shapes, and compared after each router below.
+proc wire_shapes {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set shapes {}
+  while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    switch $op \
+      $::odb::dbWireDecoder_PATH {
+        lappend shapes [list path [[$decoder getLayer] getName]]
+      } $::odb::dbWireDecoder_JUNCTION {
+        lappend shapes [list junction [[$decoder getLayer] getName] {*}[$decoder getPoint]]
+      } $::odb::dbWireDecoder_POINT {
+        lappend shapes [$decoder getPoint]
+      } $::odb::dbWireDecoder_POINT_EXT {
+        lappend shapes [$decoder getPoint_ext]
+      } $::odb::dbWireDecoder_TECH_VIA {
+        lappend shapes [[$decoder getTechVia] getName]
+      } $::odb::dbWireDecoder_VIA {
+        lappend shapes [[$decoder getVia] getName]
+      } $::odb::dbWireDecoder_RECT {
+        set index [$decoder getJunctionId]
+        lappend shapes [list rect {*}[lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}]]
+      } $::odb::dbWireDecoder_SHORT - $::odb::dbWireDecoder_VWIRE {
+        lappend shapes [list $op [[$decoder getLayer] getName] {*}[$decoder getPoint]]
+      }
+  }
+  rename $decoder ""
+  return $shapes
+}
+set clock_wires {}
+foreach net $clock_nets {
+  dict set clock_wires [$net getName] [wire_shapes [$net getWire]]
+}
+proc check_clock_wires {label} {
+  set moved {}
+  foreach net $::clock_nets {
+    if {[wire_shapes [$net getWire]] ne [dict get $::clock_wires [$net getName]]} {
+      lappend moved [$net getName]
+    }
+  }
+  puts "ECO clock nets with a changed wire after $label: [llength $moved] of [llength $::clock_nets]"
+  if {[llength $moved]} {
+    error "ECO changed the wires of clock nets [lrange $moved 0 9]"
+  }
+}
+
+# Legalize new and resized cells only, Vt swaps aside
 remove_fillers
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed_cells [$inst getName]]} {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED"
+      && (![dict exists $changed_cells $name] || [dict get $changed_cells $name] eq "vt")} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -131,34 +307,174 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Wires
-# Nets whose pins changed or moved are routed again globally. Detailed routing redoes every net along
-# its guide, because a new cell beside an old one can take the only access point of the old one's pin,
-# and the router then stops (DRT-1231) on a net that kept its wire.
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set changed [dict exists $changed_nets [$net getName]]
-  foreach iterm [$net getITerms] {
-    if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
-      set changed 1
+# Nets to route
+# The changed nets, and every net with a pin on a cell that overlaps a changed cell or abuts it in its
+# row, since a new or moved cell can take the access point of a neighbour's pin, and the router then
+# stops on a pin without access (DRT-1231) if that pin's net kept its wire. Clock nets keep their wires
+# regardless.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set bin_size [expr {20 * $row_height}]
+set bins {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  for {set x [expr {[$box xMin] / $bin_size}]} {$x <= [$box xMax] / $bin_size} {incr x} {
+    for {set y [expr {[$box yMin] / $bin_size}]} {$y <= [$box yMax] / $bin_size} {incr y} {
+      dict lappend bins $x,$y $inst
     }
   }
-  incr rerouted $changed
+}
+set reroute $changed_nets
+set neighbours {}
+dict for {name kind} $changed_cells {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || $kind eq "vt"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x_low [expr {[$box xMin] - $site_width}]
+  set x_high [expr {[$box xMax] + $site_width}]
+  set y_low [expr {[$box yMin] + 1}]
+  set y_high [expr {[$box yMax] - 1}]
+  for {set x [expr {$x_low / $bin_size}]} {$x <= $x_high / $bin_size} {incr x} {
+    for {set y [expr {$y_low / $bin_size}]} {$y <= $y_high / $bin_size} {incr y} {
+      if {![dict exists $bins $x,$y]} {
+        continue
+      }
+      foreach other [dict get $bins $x,$y] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] >= $x_low && [$other_box xMin] <= $x_high
+            && [$other_box yMax] >= $y_low && [$other_box yMin] <= $y_high} {
+          dict set neighbours [$other getName] 1
+          foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+              dict set reroute [$net getName] 1
+            }
+          }
+        }
+      }
+    }
+  }
+}
+set cleared 0
+set clock_pins_near 0
+dict for {name value} $reroute {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  if {[$net getSigType] eq "CLOCK"} {
+    incr clock_pins_near
+    continue
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr cleared
   }
 }
-puts "ECO nets with new guides: $rerouted"
+puts "ECO cells near the changes: [dict size $neighbours], nets to route: [dict size $reroute], wires removed: $cleared, clock nets among them kept: $clock_pins_near"
 
-# Routing
+# Global routing of the changed nets
 global_route -end_incremental
+check_clock_wires "global routing"
+
+# Clock wires made FIXED for the detailed router
+# The router rips up any routed net near a violation, clock nets too, unless its wire is FIXED. It then
+# neither moves nor rewrites that wire. The same shapes are encoded again with the other type.
+proc recode_wire {wire type} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set ops {}
+  set after_junction 0
+  while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    # A branch that starts at a junction gets its first point from newPath itself
+    if {$after_junction && $op == $::odb::dbWireDecoder_POINT} {
+      set after_junction 0
+      continue
+    }
+    set after_junction 0
+    switch $op \
+      $::odb::dbWireDecoder_PATH {
+        lappend ops [list {} newPath [$decoder getLayer] $type]
+      } $::odb::dbWireDecoder_JUNCTION {
+        lappend ops [list {} newPath @[$decoder getJunctionValue] $type]
+        set after_junction 1
+      } $::odb::dbWireDecoder_SHORT {
+        lappend ops [list {} newPathShort @[$decoder getJunctionValue] [$decoder getLayer] $type]
+      } $::odb::dbWireDecoder_VWIRE {
+        lappend ops [list {} newPathVirtualWire @[$decoder getJunctionValue] [$decoder getLayer] $type]
+      } $::odb::dbWireDecoder_POINT {
+        lappend ops [list [$decoder getJunctionId] addPoint {*}[$decoder getPoint]]
+      } $::odb::dbWireDecoder_POINT_EXT {
+        lappend ops [list [$decoder getJunctionId] addPoint {*}[$decoder getPoint_ext]]
+      } $::odb::dbWireDecoder_TECH_VIA {
+        lappend ops [list [$decoder getJunctionId] addTechVia [$decoder getTechVia]]
+      } $::odb::dbWireDecoder_VIA {
+        lappend ops [list [$decoder getJunctionId] addVia [$decoder getVia]]
+      } $::odb::dbWireDecoder_RECT {
+        # getRect returns through references, which Tcl cannot pass, so the offsets are read raw
+        set index [$decoder getJunctionId]
+        lappend ops [list {} addRect {*}[lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}]]
+      } $::odb::dbWireDecoder_ITERM {
+        lappend ops [list {} addITerm [$decoder getITerm]]
+      } $::odb::dbWireDecoder_BTERM {
+        lappend ops [list {} addBTerm [$decoder getBTerm]]
+      } default {
+        error "recode_wire: wire operation $op of [[$wire getNet] getName] is not handled"
+      }
+  }
+  rename $decoder ""
+
+  # Junctions refer to the new wire's points
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  set junctions {}
+  foreach op $ops {
+    set command [lmap word [lassign $op junction] {
+      expr {[string match @* $word] ? [dict get $junctions [string range $word 1 end]] : $word}
+    }]
+    set id [$encoder {*}$command]
+    if {$junction ne ""} {
+      dict set junctions $junction $id
+    }
+  }
+  $encoder end
+  rename $encoder ""
+}
+foreach net $clock_nets {
+  recode_wire [$net getWire] FIXED
+}
+
+# Other wires before routing, to count the nets outside the routed set that the router touches
+set kept_wires {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] ne "CLOCK" && ![dict exists $reroute [$net getName]]
+      && [$net getWire] ne "NULL"} {
+    dict set kept_wires [$net getName] [wire_shapes [$net getWire]]
+  }
+}
+
+# Detailed routing
 set_propagated_clock [all_clocks]
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
+foreach net $clock_nets {
+  recode_wire [$net getWire] ROUTED
+}
+check_clock_wires "detailed routing"
+if {![design_is_routed -verbose]} {
+  error "ECO left nets unrouted"
+}
+set touched 0
+dict for {name shapes} $kept_wires {
+  set wire [[$block findNet $name] getWire]
+  if {$wire eq "NULL" || [wire_shapes $wire] ne $shapes} {
+    incr touched
+  }
+}
+puts "ECO nets outside the routed set whose wire the router changed: $touched of [dict size $kept_wires]"
 check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
 
 # Fill and supplies
@@ -166,5 +482,24 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+# The round's database is written ahead of extraction, which reorders every wire and adds its own entries
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_round$round.odb
+
+# Extraction and the round's figures at the fast corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco_round$round.spef
+read_spef $::env(RESULTS_DIR)/5_4_eco_round$round.spef
+report_eco_timing "round $round, routed and extracted"
+set rounds {}
+source $history
+set figures [eco_figures $block]
+dict set rounds $round fast $figures
+dict set rounds $round changed_cells [dict size $changed_cells]
+dict set rounds $round rerouted [dict size $reroute]
+dict set rounds $round touched $touched
+set stream [open $history w]
+puts $stream [list set rounds $rounds]
+close $stream
+puts "ECO round $round at the fast corner: $figures"
+puts "ECO round $round hold step: [expr {[clock seconds] - $step_start}] s"
