@@ -146,3 +146,23 @@ One row per run that decided something. Figures at SS unless noted; slacks in ps
      - 
      - 
      - r13_clock_tree.rst
+   * - r14
+     - da4a21e, ECO of b2ab6e2
+     - make signoff from a clean checkout: the copies, the drainer's late select, the ECO in rounds
+     - see the record
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r14_clean_signoff.rst
+   * - r15
+     - 0944886 on r09's layout
+     - the ECO in rounds on r09's routed layout, two rounds by hand
+     - -12.9 (-32.5 before)
+     - -15 (-285 before)
+     - +0.3 at FF
+     - 
+     - 0 (router)
+     - 95,951 placed
+     - r15_eco_rounds_on_r09.rst
