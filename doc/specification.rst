@@ -525,6 +525,26 @@ is 15.6 ps, and r09's worst slack moved by 17.9 ps from global route to extracti
 before detailed routing (placement, after the tree, after global route) therefore aims 20 ps above zero
 (SCU_SETUP_MARGIN in flow/config.mk), and the ECO repairs the rest against the extraction itself.
 
+ECO
+---
+
+The routed block is repaired against its own extraction in rounds, as a flow variant of its own
+(make flow-eco). A round repairs setup with the slow corner alone and hold with the fast corner alone,
+since sign-off takes the port budgets with one corner loaded. It changes only cell sizes and Vt
+flavours and adds hold buffers: buffering, gate copies and pin swaps stay out, because their new wires
+were the largest misses of the earlier tries (runs r07 and r15). Only the new and resized cells are
+legalized. The round removes the wires of the changed nets and of every net with a pin on a cell that
+overlaps or abuts a changed one, routes those again, and extracts. Clock wires are held FIXED through
+detailed routing and compared before and after, so the tree's arrivals cannot move. Setup repair aims
+30 ps above zero, because on run r09's layout each round lost 23 to 26 ps between its repair and the
+extraction (run r15).
+
+The next round's setup step times the last one first and applies the stop rule. The loop stops when a
+round is clean (setup and hold met at both corners, no slew, capacitance or fanout violation), when
+setup slack gained less than 1 ps over the round before, or after SCU_ECO_ROUNDS rounds (two in
+flow/Makefile.inc, for the run time). It keeps the clean round, or else the round with the best setup
+slack. Each round's figures are in the eco variant's 5_4_eco_rounds.tcl and logs.
+
 Clock tree
 ----------
 
