@@ -172,6 +172,53 @@ foreach net [$block getNets] {
   }
 }
 
+# Scan inputs
+# Sign-off times shift mode with the clock gates open, and there it read the hop from scan_in[6] into
+# the first flip-flop of its chain, on the loader's gated branch, 2.1 ps short of hold at FF (run r14),
+# where this session reads +13.8 ps. Each scan input therefore gets a second buffer ahead of its
+# chain's first SI, once, in the first hold step.
+if {$step eq "hold"} {
+  foreach port [$block getBTerms] {
+    if {![regexp {^scan_in\[(\d+)\]$} [$port getName] -> chain]
+        || [$block findInst "scan_in_hold_buffer_$chain"] ne "NULL"} {
+      continue
+    }
+    # the net into the first SI, behind the port buffer and any repair or hold buffers after it
+    set buffered [$block findNet "scan_in_buffered_$chain"]
+    set first ""
+    for {set depth 0} {$buffered ne "NULL" && $first eq "" && $depth < 10} {incr depth} {
+      set next "NULL"
+      foreach iterm [$buffered getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          set first $iterm
+        } elseif {[regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+          set next [[[$iterm getInst] findITerm Y] getNet]
+        }
+      }
+      if {$first eq ""} {
+        set buffered $next
+      }
+    }
+    if {$first eq ""} {
+      utl::error FLW 831 "No SI pin found behind [$port getName] through its buffers."
+    }
+    set flop [$first getInst]
+    regexp {_(ASAP7_75t_\w+)$} [[$flop getMaster] getName] -> flavour
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_$flavour] "scan_in_hold_buffer_$chain"]
+    $buffer setLocation {*}[$flop getLocation]
+    $buffer setPlacementStatus PLACED
+    set held [odb::dbNet_create $block "scan_in_held_$chain"]
+    $first disconnect
+    [$buffer findITerm A] connect $buffered
+    [$buffer findITerm Y] connect $held
+    $first connect $held
+    puts "ECO hold buffer ahead of [$flop getName]/SI on [$port getName]"
+  }
+}
+
 # Repair
 # The port budgets count from the registers' mean clock arrival, which sign-off takes with one corner
 # loaded, so each step repairs with its own corner alone. Slew is repaired at both corners, since the
