@@ -166,3 +166,13 @@ One row per run that decided something. Figures at SS unless noted; slacks in ps
      - 0 (router)
      - 95,951 placed
      - r15_eco_rounds_on_r09.rst
+   * - r16
+     - da4a21e
+     - copies placed at their loads after global placement, two trials to global route
+     - +19.4 at global route (r14 +19.4)
+     - 0
+     - 
+     - 0
+     - 
+     - 
+     - r16_copy_placement_trial.rst
