@@ -148,13 +148,14 @@ One row per run that decided something. Figures at SS unless noted; slacks in ps
      - r13_clock_tree.rst
    * - r14
      - da4a21e, ECO of b2ab6e2
-     - make signoff from a clean checkout: the copies, the drainer's late select, the ECO in rounds
-     - see the record
-     - 
-     - 
-     - 
-     - 
-     - 
+     - make signoff from a clean checkout: the copies, the drainer's late select, the ECO in rounds;
+       SIGNOFF FAIL (a stale row, and hold -2.1 ps on scan_in[6] in shift at FF)
+     - +10.8 (sign-off), -30.0 before the ECO
+     - 0
+     - -2.1 (scan_in[6], shift, FF)
+     - 0
+     - 0 (router), deck passed
+     - 90,043 placed
      - r14_clean_signoff.rst
    * - r15
      - 0944886 on r09's layout
