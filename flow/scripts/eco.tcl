@@ -176,16 +176,18 @@ foreach net [$block getNets] {
 # Sign-off times shift mode with the clock gates open, and there it read the hop from scan_in[6] into
 # the first flip-flop of its chain, on the loader's gated branch, 2.1 ps short of hold at FF (run r14),
 # where this session reads +13.8 ps. Each scan input therefore gets a second buffer ahead of its
-# chain's first SI, once, in the first hold step.
+# chain's first SI, once, in the first hold step. insert_buffer keeps the parasitics in step, which
+# cells and nets made in the database directly do not (EST-0104).
 if {$step eq "hold"} {
   foreach port [$block getBTerms] {
-    if {![regexp {^scan_in\[(\d+)\]$} [$port getName] -> chain]
-        || [$block findInst "scan_in_hold_buffer_$chain"] ne "NULL"} {
+    if {![regexp {^scan_in\[(\d+)\]$} [$port getName] -> chain]} {
       continue
     }
+
     # the net into the first SI, behind the port buffer and any repair or hold buffers after it
     set buffered [$block findNet "scan_in_buffered_$chain"]
     set first ""
+    set held 0
     for {set depth 0} {$buffered ne "NULL" && $first eq "" && $depth < 10} {incr depth} {
       set next "NULL"
       foreach iterm [$buffered getITerms] {
@@ -196,6 +198,9 @@ if {$step eq "hold"} {
           set first $iterm
         } elseif {[regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
           set next [[[$iterm getInst] findITerm Y] getNet]
+          if {[string match scan_in_hold_buffer_* [[$iterm getInst] getName]]} {
+            set held 1
+          }
         }
       }
       if {$first eq ""} {
@@ -205,16 +210,16 @@ if {$step eq "hold"} {
     if {$first eq ""} {
       utl::error FLW 831 "No SI pin found behind [$port getName] through its buffers."
     }
+    if {$held} {
+      continue
+    }
     set flop [$first getInst]
     regexp {_(ASAP7_75t_\w+)$} [[$flop getMaster] getName] -> flavour
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_$flavour] "scan_in_hold_buffer_$chain"]
-    $buffer setLocation {*}[$flop getLocation]
-    $buffer setPlacementStatus PLACED
-    set held [odb::dbNet_create $block "scan_in_held_$chain"]
-    $first disconnect
-    [$buffer findITerm A] connect $buffered
-    [$buffer findITerm Y] connect $held
-    $first connect $held
+    lassign [$flop getLocation] x y
+    set units [[ord::get_db_tech] getDbUnitsPerMicron]
+    insert_buffer -buffer_cell [get_lib_cells */BUFx2_$flavour] -load_pins [get_pins [$flop getName]/SI] \
+      -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+      -buffer_name scan_in_hold_buffer_$chain -net_name scan_in_held_$chain
     puts "ECO hold buffer ahead of [$flop getName]/SI on [$port getName]"
   }
 }
