@@ -97,32 +97,36 @@ module scu_drainer
   // between them. It arrives half a cycle late, and with the port inside the counters' arithmetic these
   // paths missed setup by 13 ps at global route. The selection is a module of its own, so that
   // synthesis keeps the port at its select.
-  always_comb begin
-    for (int ready = 0; ready < 2; ready++) begin
-      ready_load[ready] = !out_valid | ready[0];
+  for (genvar ready = 0; ready < 2; ready++) begin : ready_cases
+    drain_state_t state;
+
+    always_comb begin
+      ready_load[ready] = !out_valid | (ready == 1);
       ready_advance[ready] = ready_load[ready] & has_next;
       ready_pop[ready] = ready_advance[ready] & !aborting;
 
-      candidate[ready].credit = ready_pop[ready];
-      candidate[ready].read_pointer = read_pointer;
-      candidate[ready].count = count;
+      state.credit = ready_pop[ready];
+      state.read_pointer = read_pointer;
+      state.count = count;
       if (abort) begin
-        candidate[ready].read_pointer = '0;
-        candidate[ready].count = '0;
+        state.read_pointer = '0;
+        state.count = '0;
       end else begin
         if (ready_pop[ready])
-          candidate[ready].read_pointer = read_pointer + 1'b1;
-        candidate[ready].count = count + store - ready_pop[ready];
+          state.read_pointer = read_pointer + 1'b1;
+        state.count = count + store - ready_pop[ready];
       end
 
-      candidate[ready].remaining = remaining;
+      state.remaining = remaining;
       if (packet_start)
-        candidate[ready].remaining = packet_beats;
+        state.remaining = packet_beats;
       else if (ready_advance[ready])
-        candidate[ready].remaining = remaining - 1'b1;
+        state.remaining = remaining - 1'b1;
 
-      candidate[ready].out_valid = ready_load[ready] ? has_next : out_valid;
+      state.out_valid = ready_load[ready] ? has_next : out_valid;
     end
+
+    assign candidate[ready] = state;
   end
 
   scu_ready_select #(

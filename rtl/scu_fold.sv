@@ -270,8 +270,10 @@ module scu_fold
       next_address[1] = second_address;
     end
     for (int coordinate = 0; coordinate < COORDINATES; coordinate++) begin
-      if (fold_select[coordinate].expand | fold_select[coordinate].eq_sum)
-        next_data[kept_valid[0]][31*coordinate +: 31] = sum[31*coordinate +: 31];
+      if ((fold_select[coordinate].expand | fold_select[coordinate].eq_sum) && kept_valid[0])
+        next_data[1][31*coordinate +: 31] = sum[31*coordinate +: 31];
+      else if (fold_select[coordinate].expand | fold_select[coordinate].eq_sum)
+        next_data[0][31*coordinate +: 31] = sum[31*coordinate +: 31];
       if (fold_select[coordinate].expand)
         next_data[1][31*coordinate +: 31] = product[31*coordinate +: 31];
     end

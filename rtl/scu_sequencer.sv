@@ -732,14 +732,15 @@ module scu_sequencer
     (* keep *) always_ff @(posedge clk) begin
       if (reset || stop)
         fold_select[coordinate] <= '0;
-      else
-        fold_select[coordinate] <= '{hold: tag_line[LANE_LATENCY-2].hold,
-                                     accumulate: tag_line[LANE_LATENCY-2].accumulate,
-                                     parent: tag_line[LANE_LATENCY-2].parent,
-                                     combine: tag_line[LANE_LATENCY-2].combine,
-                                     expand: tag_line[LANE_LATENCY-2].expand,
-                                     eq_sum: tag_line[LANE_LATENCY-2].sum & tag_line[LANE_LATENCY-2].target[4],
-                                     term: tag_line[LANE_LATENCY-2].term};
+      else begin
+        fold_select[coordinate].hold <= tag_line[LANE_LATENCY-2].hold;
+        fold_select[coordinate].accumulate <= tag_line[LANE_LATENCY-2].accumulate;
+        fold_select[coordinate].parent <= tag_line[LANE_LATENCY-2].parent;
+        fold_select[coordinate].combine <= tag_line[LANE_LATENCY-2].combine;
+        fold_select[coordinate].expand <= tag_line[LANE_LATENCY-2].expand;
+        fold_select[coordinate].eq_sum <= tag_line[LANE_LATENCY-2].sum & tag_line[LANE_LATENCY-2].target[4];
+        fold_select[coordinate].term <= tag_line[LANE_LATENCY-2].term;
+      end
     end
   end
 
