@@ -89,9 +89,31 @@ clock gates open, while the flow's session with scan_en free read this hop at +1
 The scan walk by branch cut the hold buffers at the tree from 7,864 to 4,393, which is most of the
 7,094 cells that the placed count lost. The die area goal (61,619 um2) passed with 61,618.6 um2.
 
+Own scripts and views
+---------------------
+
+``make own`` ran on the ECO layout with sign-off's parasitics and stopped at its fifth script:
+
+.. code-block:: text
+
+   5221 loop flip-flops of 12002 in 133 groups, worst setup 169.2 ps at SS, worst hold 25.4 ps at FF
+   loop report: PASS
+   vt mix: PASS (SLVT 18.3 %, limit 32 %)
+   utilization: PASS        (56.2 % of the L core, taps included)
+   clock report: PASS       (clk at SS: 366.6 / 405.3 / 443.2 ps, skew 76.6 ps)
+   /work/clean5/rtl/scu_sequencer.sv:736: syntax error
+   xprop: FAIL (compile)
+
+Icarus rejected the named assignment pattern of the sequencer's fold copies, and then two variable
+indices into arrays of structures in the drainer and fold units, all three new since run r09. Commit
+ffc7730 writes them in forms Icarus accepts, with the same function (xprop passes, the bench too). The
+scan shift simulation and the floorplan check did not run in r14, because ``make own`` stops at the
+first failure. ``make views`` wrote the LEF, the netlists and the SS Liberty; its FF session ended
+without output or message, so neither the FF Liberty nor the views check was made.
+
 What was not run or not checked
 -------------------------------
 
 The DRC deck ran on 131 of the die's 651 windows, as in every run. Sign-off's record check compares
-nothing yet (the figures went to runs/signoff.csv). The own scripts and views of this run are in the
-README's table where they finished. The loop report and views ran after the sign-off run.
+nothing yet (the figures went to runs/signoff.csv). The scan shift simulation, the floorplan check, the
+FF timing view and the views check were not run on this layout.
