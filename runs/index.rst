@@ -177,3 +177,13 @@ One row per run that decided something. Figures at SS unless noted; slacks in ps
      - 
      - 
      - r16_copy_placement_trial.rst
+   * - r17
+     - 99aa71a on r14's layout, sign-off at ffc7730
+     - the ECO with a buffer ahead of each chain's first SI; make -o flow-final signoff: SIGNOFF PASS
+     - +8.8 (sign-off)
+     - 0
+     - +5.0
+     - 0
+     - 0 (router), deck passed
+     - 90,051 placed
+     - r17_eco_scan_inputs.rst
