@@ -7,7 +7,7 @@ CONFIG := signoff/culcairn_scu.toml
 
 include flow/Makefile.inc
 
-.PHONY: all test ci model vectors bench mutants coverage synth floorplan place route final \
+.PHONY: all test ci ci-function ci-layout picture model vectors bench mutants coverage synth floorplan place route final \
         early check-floorplan own views signoff clean
 
 all: final
@@ -49,9 +49,22 @@ check-floorplan: place
 	openroad -python -exit flow/scripts/check_floorplan.py $(FLOW_RESULTS)/3_place.odb \
 	    --min-routing-layer M1 --max-routing-layer M7
 
-# what continuous integration runs
-ci: model bench mutants coverage early check-floorplan
+# what continuous integration runs: the function checks beside the flow through global placement, whose
+# database the early sign-off run and the floorplan check read
+GLOBAL_PLACE_ODB := $(FLOW_RESULTS)/3_3_place_gp.odb
+
+ci:
+	$(MAKE) --no-print-directory -j 2 --output-sync=line ci-function ci-layout
 	@echo "ci: 6 passed, 0 failed"
+
+ci-function:
+	$(MAKE) --no-print-directory -j 1 model bench mutants coverage
+
+ci-layout:
+	$(MAKE) --no-print-directory -j 1 flow-global-place
+	signoff run $(CONFIG) --early $(GLOBAL_PLACE_ODB) --out build/signoff/early -j $(SIGNOFF_CORES)
+	openroad -python -exit flow/scripts/check_floorplan.py $(GLOBAL_PLACE_ODB) \
+	    --min-routing-layer M1 --max-routing-layer M7
 
 test: ci
 
@@ -86,6 +99,13 @@ views:
 	VIEWS_CORNER=fast VIEWS_SPEF=$(SPEF_FAST) $(VIEWS_RUN)
 	python3 scripts/check_views.py $(VIEWS)
 
+# floorplan picture of the final layout for the README, cells coloured by unit
+PICTURE := build/floorplan.png
+
+picture:
+	test -f $(FINAL_ODB)
+	openroad -python -no_splash -threads 1 -exit flow/scripts/floorplan_image.py $(FINAL_ODB) $(PICTURE)
+
 # full sign-off from a clean checkout: the flow to GDS with the ECO, the sign-off command, then the own checks
 # (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
 signoff: flow-eco
@@ -93,6 +113,7 @@ signoff: flow-eco
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own || status=1; \
 	$(MAKE) views || status=1; \
+	$(MAKE) picture || status=1; \
 	exit $$status
 
 clean:

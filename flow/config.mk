@@ -50,7 +50,7 @@ export PDN_TCL = $(SCU_FLOW_DIR)/scripts/pdn.tcl
 # Placement
 # Timing repair on wire-load models at the floorplan takes minutes and is redone on placed wires below
 export REMOVE_ABC_BUFFERS = 1
-export POST_GLOBAL_PLACE_TCL = $(wildcard $(SCU_FLOW_DIR)/scripts/scan_stitch.tcl)
+export POST_GLOBAL_PLACE_TCL = $(SCU_FLOW_DIR)/scripts/global_place_post.tcl
 export POST_RESIZE_TCL = $(SCU_FLOW_DIR)/scripts/place_repair.tcl
 export SKIP_REPORT_METRICS = 1
 
