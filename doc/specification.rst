@@ -500,6 +500,13 @@ Every macro keeps a halo of 1.5 um. Pins: clocks, resets, APB and scan on the we
 the south edge west of m_axis_*; tr_msg_* on the notch's horizontal inner edge and tr_chal_* on its
 vertical inner edge. Signals route on M1 to M7.
 
+Every port has a buffer, and each buffer stands against its pin. Global placement left them anywhere
+between the pin and the logic, up to 229 um from the pin in run r14. An output buffer that far away
+drives a long wire to its pin, and the timing model counts that wire as the integrator's load, so its
+clock-to-output came out up to 71 ps early (run r03). With the buffer at the pin, the long wire lies between the
+register and the buffer, inside the model. flow/scripts/place_ports.tcl moves the buffers after global
+placement, and the floorplan check fails a buffer more than 5 um from its pin.
+
 The power grid has M1 and M2 rails along the rows, M5 vertical and M6 horizontal straps at a 5.4 um
 pitch, M7 straps under the M9 straps (pdngen finds no connection between parallel M6 and M8 straps
 without them), and an M8/M9 mesh at a 21.6 um pitch whose M9 straps are the block's power pins. Set B's
