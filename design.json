@@ -49,11 +49,15 @@
   "bench": {
     "top": "culcairn_scu_tb",
     "files": [
+      "tb/scu_hooks_pkg.sv",
       "tb/scu_reference_pkg.sv",
       "tb/scu_bench_pkg.sv",
       "tb/culcairn_scu_tb.sv"
     ],
     "inc": [],
+    "defines": [
+      "SCU_BENCH_HOOKS"
+    ],
     "data": [
       "tests/cases"
     ],

@@ -272,6 +272,23 @@ plus eight round turnarounds, against the 10,200 that the requirements allow (20
 round), and a BUILD of 256 parents about 1,152 cycles plus its latency, against 1,280. Both scale with
 2 / LANES. Measured figures are in the README with the run that made them.
 
+EQ has one product an item at T = 6, so its time does not scale with the lane count. At size k it runs
+a weight pass, which writes w * 1 into eq[0], and one expansion pass for each r_j. With the node
+presenting every challenge as soon as the core can take it, EQ takes
+
+   6 * 2^k + 16 (k + 1) - (k mod 2) cycles
+
+from its acceptance to its completion, which CYCLES reads (1,680 at k = 8, 22 at k = 0). The core
+takes w in the third cycle. A pass then spends 6h cycles on its h items and 13 more (the weight pass)
+or 14 (an expansion) on the operand stages, the lane and the last eq writes. The next challenge is
+taken in the cycle after the pass ends if it already waits in the challenge register, and three
+cycles later if not, because tr_chal_ready is a register that rises only while the register has room.
+With the node answering at once the two cases alternate: r1, r3, ... are waiting and r2, r4, ... are
+not. Counted as the workload counts layer_cycles, from the APB completion of the COMMAND write to the
+first clk edge with apb_irq high, the command bridge adds its request and snapshot delays (41 cycles
+in the workload run, which reports 1,721 at k = 8). Those delays move with the snapshot's phase, so
+the testbench checks the exact count in CYCLES.
+
 Clocks, resets and modes
 ------------------------
 
@@ -302,10 +319,12 @@ two-flop synchronizer in each domain, so that assertion and release are both syn
 internal reset is high from the second clock edge after the port falls to the second edge after it
 rises. Every flip-flop resets synchronously, since no ASAP7 scan flip-flop has an asynchronous reset.
 Every clock gate's enable includes its domain's internal reset, so that gated registers are clocked
-through a reset. The five handshake outputs (s_axis_tready, m_axis_tvalid, tr_msg_valid,
-tr_chal_ready, apb_ready) are ANDed with the inverse of the internal reset, which is a register, so
-that they change only after a clock edge and can be timed to the ports. While a domain is in reset,
-every ready and valid behind it is low and no transfer completes.
+through a reset. The lane's clock runs only in reset and while the lane issues or holds a product in
+some pass, so it is stopped while the core is idle and during LOAD and DRAIN. The five handshake
+outputs (s_axis_tready, m_axis_tvalid, tr_msg_valid, tr_chal_ready, apb_ready) are ANDed with the
+inverse of the internal reset, which is a register, so that they change only after a clock edge and
+can be timed to the ports. While a domain is in reset, every ready and valid behind it is low and no
+transfer completes.
 
 Each domain's reset is also synchronized into the other domain, where it clears that side of the
 bridge. A core reset alone aborts the running command and clears the core's state, and the APB side

@@ -18,6 +18,10 @@ workload = "test=workload"
 from_ns = "layer_start_ns"
 to_ns = "layer_end_ns"
 
+# the clock gate's own model counts the edges of each gate for the bench's lane clock check
+[sim]
+models = ["sim/ICGx1_ASAP7_75t_L.sv"]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]

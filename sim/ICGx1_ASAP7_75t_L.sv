@@ -17,4 +17,16 @@ module ICGx1_ASAP7_75t_L (
 
   assign GCLK = CLK & enable_latch;
 
+`ifdef SCU_BENCH_HOOKS
+  // edges of the gated clock, counted for the testbench by instance path
+  int gate_index = -1;
+
+  initial gate_index = scu_hooks_pkg::add_gate($sformatf("%m"));
+
+  always @(posedge GCLK) begin
+    if (gate_index >= 0)
+      scu_hooks_pkg::gate_edges[gate_index]++;
+  end
+`endif
+
 endmodule

@@ -12,13 +12,32 @@ module fakeram_256x128 (
 
   logic [127:0] memory [256];
 
-  always_ff @(posedge clk) begin
+`ifdef SCU_BENCH_HOOKS
+  // The testbench injects SRAM errors by flipping bits of a stored word at a clock edge. Each
+  // request names the macro by part of its instance path, which the RTL and the netlists share.
+  string path;
+  int unsigned requests_seen = 0;
+
+  initial path = $sformatf("%m");
+`endif
+
+  always @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin
         memory[addr_in] <= wd_in;
       end
       rd_out <= memory[addr_in];
     end
+
+`ifdef SCU_BENCH_HOOKS
+    if (requests_seen != scu_hooks_pkg::sram_requests) begin
+      requests_seen = scu_hooks_pkg::sram_requests;
+      if (scu_hooks_pkg::contains(path, scu_hooks_pkg::sram_name)) begin
+        memory[scu_hooks_pkg::sram_address] <= memory[scu_hooks_pkg::sram_address] ^ scu_hooks_pkg::sram_flip;
+        scu_hooks_pkg::sram_taken++;
+      end
+    end
+`endif
   end
 
 endmodule

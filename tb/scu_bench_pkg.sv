@@ -24,6 +24,7 @@ package scu_bench_pkg;
   localparam int DRAIN = 5;
 
   // ERROR bits
+  localparam logic [31:0] ERROR_PARITY = 32'h01;
   localparam logic [31:0] ERROR_STREAM = 32'h02;
   localparam logic [31:0] ERROR_CHALLENGE = 32'h04;
   localparam logic [31:0] ERROR_FRAMING = 32'h08;
@@ -687,10 +688,16 @@ package scu_bench_pkg;
 
     // LOAD, EQ, PROVE and DRAIN at k = 0 with the layer's own vectors
     task automatic sumcheck_layer(input layer_case vectors, input string what);
+      bit node_ready;
       send_packet(vectors.load);
       run_command(LOAD, vectors.k, {what, " LOAD"}, 20000);
+      // EQ's time holds only if the node has nothing older to send, such as the rest of a sequence
+      // that the core discards after an error
+      node_ready = node_data.size() == 0;
       node_sequence(vectors.eq);
       run_command(EQ, vectors.k, {what, " EQ"}, 20000);
+      if (node_ready)
+        check_eq_cycles(vectors.k, what);
       node_prove(vectors.challenges);
       run_command(PROVE, vectors.k, {what, " PROVE"}, 100000);
       expect_messages(vectors.messages, {what, " PROVE"});
@@ -719,6 +726,53 @@ package scu_bench_pkg;
       check(value <= FOLD_LATENCY_LIMIT && value >= port_latency && value[31:5] == 0,
             $sformatf("%s: FOLD_LATENCY %0d outside %0d to %0d", what, value, port_latency, FOLD_LATENCY_LIMIT));
     endtask
+
+    // EQ at size k from its acceptance to its completion, when the node presents each challenge at once
+    function automatic int eq_cycles(int k);
+      return 6 * (1 << k) + 16 * (k + 1) - k % 2;
+    endfunction
+
+    task automatic check_eq_cycles(input int k, input string what);
+      logic [31:0] value;
+      // the count holds for a node that presents every challenge at once, so not under shuffled stalls
+      if (node_percent != 100 || stall_shuffle)
+        return;
+      read_register(ADDRESS_CYCLES, value);
+      check_value(value, eq_cycles(k), $sformatf("%s: CYCLES of EQ k=%0d", what, k));
+    endtask
+
+    // The lane's clock runs only in reset and while the lane issues or holds a product. Its gate is
+    // watched through the clock gate model, which counts the edges of every gate by instance path.
+    longint unsigned lane_edges_mark;
+
+    function automatic longint unsigned lane_clock_edges();
+      longint unsigned edges;
+      int gates;
+      edges = 0;
+      gates = 0;
+      foreach (scu_hooks_pkg::gate_paths[i]) begin
+        if (scu_hooks_pkg::contains(scu_hooks_pkg::gate_paths[i], "u_lane")) begin
+          edges += scu_hooks_pkg::gate_edges[i];
+          gates++;
+        end
+      end
+      if (gates == 0)
+        fail("no clock gate model inside a lane reports its edges, so the lane's clock is not checked");
+      return edges;
+    endfunction
+
+    function automatic void mark_lane_clock();
+      lane_edges_mark = lane_clock_edges();
+    endfunction
+
+    function automatic void expect_lane_clock(input bit running, input string what);
+      longint unsigned edges;
+      edges = lane_clock_edges() - lane_edges_mark;
+      if (running)
+        check(edges > 0, $sformatf("%s: the lane's clock never ran", what));
+      else
+        check(edges == 0, $sformatf("%s: the lane's clock pulsed %0d times", what, edges));
+    endfunction
 
     function automatic void random_layer_inputs(input int k, ref beat_t beats [$], ref word_t eq_words [$],
                                                 ref word_t prove_words [$]);
@@ -913,6 +967,7 @@ package scu_bench_pkg;
       int build_cycles;
       int layer_cycles;
       int layer_fold_latency;
+      int eq_irq_cycles;
       real layer_start_ns;
       real layer_end_ns;
       bit active;
@@ -920,31 +975,44 @@ package scu_bench_pkg;
       start_up();
       set_stalls(100);
       read_register(ADDRESS_ID, id);
+      mark_lane_clock();
+      wait_clk(200);
+      expect_lane_clock(0, "idle after the reset");
 
+      mark_lane_clock();
       send_packet(layer8.load);
       run_command(LOAD, 8, "layer8 LOAD", 20000);
+      expect_lane_clock(0, "layer8 LOAD");
       expect_size(8, "LOAD k=8");
       check(source_data.size() == 0, "LOAD k=8 left beats in the router");
       read_register(ADDRESS_STATUS, value);
       active = value[STATUS_ACTIVE_SET];
 
       // BUILD makes the other set active
+      mark_lane_clock();
       run_command(BUILD, 8, "layer8 BUILD", 20000);
       build_cycles = irq_cycle - command_cycle;
+      expect_lane_clock(1, "layer8 BUILD");
       expect_stream(layer8.build, "layer8 BUILD");
       expect_size(7, "BUILD k=8");
       expect_active(!active, "BUILD k=8");
 
+      mark_lane_clock();
       send_packet(layer8.load);
       run_command(LOAD, 8, "layer8 second LOAD", 20000);
+      expect_lane_clock(0, "layer8 second LOAD");
       node_sequence(layer8.eq);
       run_command(EQ, 8, "layer8 EQ", 20000);
+      eq_irq_cycles = irq_cycle - command_cycle;
+      check_eq_cycles(8, "layer8 EQ");
       check(node_data.size() == 0, "EQ k=8 left challenge beats in the node");
       challenge_waits.delete();
 
       // each of the eight rounds folds into the other set
       node_prove(layer8.challenges);
+      mark_lane_clock();
       run_command(PROVE, 8, "layer8 PROVE", 100000);
+      expect_lane_clock(1, "layer8 PROVE");
       layer_start_ns = command_time;
       layer_end_ns = irq_time;
       layer_cycles = irq_cycle - command_cycle;
@@ -957,8 +1025,13 @@ package scu_bench_pkg;
       check_fold_latency(8, "layer8 PROVE");
       layer_fold_latency = fold_latency;
 
+      mark_lane_clock();
       run_command(DRAIN, 0, "layer8 DRAIN", 20000);
       expect_stream(layer8.drain, "layer8 DRAIN k=0");
+      expect_lane_clock(0, "layer8 DRAIN");
+      mark_lane_clock();
+      wait_clk(200);
+      expect_lane_clock(0, "idle after DRAIN");
 
       // two more layers of the tree: LOAD, BUILD, BUILD, then the sumcheck at k = 6
       model = new;
@@ -978,6 +1051,7 @@ package scu_bench_pkg;
       model.eq(6, eq_words);
       node_sequence(eq_words);
       run_command(EQ, 6, "tree EQ k=6", 20000);
+      check_eq_cycles(6, "tree EQ");
       model.prove(6, prove_words);
       node_prove(prove_words);
       run_command(PROVE, 6, "tree PROVE k=6", 100000);
@@ -991,6 +1065,7 @@ package scu_bench_pkg;
       $display("FIGURE lanes %0d", id[7:4]);
       $display("FIGURE layer_cycles %0d", layer_cycles);
       $display("FIGURE build_cycles %0d", build_cycles);
+      $display("FIGURE eq_cycles %0d", eq_irq_cycles);
       $display("FIGURE fold_latency %0d", layer_fold_latency);
       $display("FIGURE layer_start_ns %0.1f", layer_start_ns);
       $display("FIGURE layer_end_ns %0.1f", layer_end_ns);
@@ -1057,6 +1132,7 @@ package scu_bench_pkg;
       load_and_drain(0, pair, "k=0");
       node_sequence('{random_word()});
       run_command(EQ, 0, "k=0 EQ", 20000);
+      check_eq_cycles(0, "k=0");
       node_prove('{random_word()});
       run_command(PROVE, 0, "k=0 PROVE", 20000);
       check(node_data.size() == 0, "EQ and PROVE at k=0 left challenge beats in the node");
@@ -1457,6 +1533,233 @@ package scu_bench_pkg;
       wait_clk(20);
       expect_quiet(what);
       clean_load_drain(what);
+    endtask
+
+
+    //--------------------------------------------------------------------------------------------------
+    // parity: SRAM parity errors, injected through the SRAM model
+    string bank_names [4] = '{"pl", "pr", "ql", "qr"};
+
+    // Exactly one macro must take the flip, so that a request that names no macro fails.
+    task automatic flip_parity(input string bank, input int address, input int coordinate, input string what);
+      int unsigned taken;
+      taken = scu_hooks_pkg::sram_taken;
+      scu_hooks_pkg::sram_name = {"u_bank_", bank, "."};
+      scu_hooks_pkg::sram_address = 8'(address);
+      scu_hooks_pkg::sram_flip = 128'(1) << (32 * coordinate + 31);
+      scu_hooks_pkg::sram_requests++;
+      wait_clk(2);
+      check(scu_hooks_pkg::sram_taken == taken + 1,
+            $sformatf("%s: %0d SRAM models took the parity flip of u_bank_%s[%0d], expected one", what,
+                      scu_hooks_pkg::sram_taken - taken, bank, address));
+    endtask
+
+    // A packet cut by an SRAM error: expected beats, then beats with every parity bit inverted up to the
+    // full length. The first inverted beat is the one that read the bad word or an earlier one.
+    task automatic expect_parity_stream(input beat_t expected [$], input int bad_beat, input string what);
+      int first_bad;
+      wait_until(SINK_COUNT, sink_count - sink_data.size() + expected.size(), 20000, {what, ", output beats"});
+      if (sink_data.size() != expected.size())
+        fail($sformatf("%s: %0d output beats, expected %0d", what, sink_data.size(), expected.size()));
+      first_bad = sink_data.size();
+      foreach (sink_data[i]) begin
+        if (i < expected.size() && sink_data[i] !== expected[i]) begin
+          first_bad = i;
+          break;
+        end
+      end
+      check(first_bad <= bad_beat,
+            $sformatf("%s: beats up to %0d good, the bad word is read for beat %0d", what, first_bad - 1, bad_beat));
+      foreach (sink_data[i]) begin
+        if (i >= first_bad && !beat_poisoned(sink_data[i])) begin
+          fail($sformatf("%s: beat %0d after the error has good parity: %h", what, i, sink_data[i]));
+          break;
+        end
+        if (sink_last[i] != (i == expected.size() - 1)) begin
+          fail($sformatf("%s: tlast %b on beat %0d of %0d", what, sink_last[i], i, expected.size()));
+          break;
+        end
+      end
+      sink_data.delete();
+      sink_last.delete();
+    endtask
+
+    // BUILD or DRAIN over a bad word of the active set, then the same command clean after the repair
+    task automatic parity_stream(input int code, input int k, input string bank, input int address,
+                                 input beat_t expected [$], input int bad_beat, input string what);
+      int coordinate;
+      coordinate = random_below(4);
+      flip_parity(bank, address, coordinate, what);
+      write_command(code, k);
+      expect_error(ERROR_PARITY, what);
+      write_command(code, k);
+      expect_error(ERROR_PARITY | ERROR_BUSY, {what, ", command while the error is set"});
+      expect_parity_stream(expected, bad_beat, what);
+      expect_size(k, what);
+      flip_parity(bank, address, coordinate, {what, ", repair"});
+      clear_errors(what);
+      wait_idle(40, what);
+      run_command(code, k, {what, ", clean"}, 50000);
+      expect_stream(expected, {what, ", clean"});
+    endtask
+
+    // PROVE over a bad word: the owed round message goes out inverted and the node abandons
+    task automatic parity_prove(input int k, input string bank, input int address, input int coordinate,
+                                input word_t challenges [$], input string what);
+      int node_base;
+      int message_base;
+      word_t no_good_beats [$];
+      node_base = node_sent;
+      message_base = message_count;
+      flip_parity(bank, address, coordinate, what);
+      node_prove(challenges);
+      write_command(PROVE, k);
+      expect_error(ERROR_PARITY, what);
+      write_command(DRAIN, 0);
+      expect_error(ERROR_PARITY | ERROR_BUSY, {what, ", command while the error is set"});
+      expect_cut_message(no_good_beats, 0, what);
+      wait_until(NODE_SENT, node_base + 2, 2000, {what, ", lambda and the abandon beat"});
+      wait_clk(50);
+      check(message_count == message_base + 3, {what, ": more than one message"});
+      check(node_data.size() == 0, {what, ": challenge beats left in the node"});
+      expect_size(k, what);
+    endtask
+
+    task automatic test_parity();
+      scu_reference model;
+      beat_t children [$];
+      beat_t parents [$];
+      beat_t grandparents [$];
+      word_t eq_words [$];
+      word_t prove_words [$];
+      int node_base;
+      int address;
+      int coordinate;
+      string bank;
+      string what;
+
+      start_up();
+      node_abandons = 1;
+      set_stalls(70);
+      stall_shuffle = 1;
+
+      // set A is active after the reset; the four banks of a set take turns over the cases
+      children.delete();
+      for (int i = 0; i < 16; i++)
+        children.push_back(random_beat());
+      send_packet(children);
+      run_command(LOAD, 3, "LOAD k=3", 20000);
+      expect_active(0, "LOAD k=3");
+      model = new;
+      model.load(3, children);
+      model.build(3);
+      parents = model.beats;
+      model = new;
+      model.load(2, parents);
+      model.build(2);
+      grandparents = model.beats;
+
+      // child 2x + e reads entry x of the left (e = 0) or right banks
+      address = random_below(8);
+      bank = bank_names[seed % 4];
+      parity_stream(DRAIN, 3, {"a_", bank}, address, children, 2 * address + (bank[1] == "r"), "DRAIN set A");
+
+      // parent j reads entry j of every bank; the clean BUILD makes set B active
+      address = random_below(8);
+      bank = bank_names[(seed + 1) % 4];
+      parity_stream(BUILD, 3, {"a_", bank}, address, parents, address, "BUILD set A");
+      expect_active(1, "BUILD k=3");
+
+      address = random_below(4);
+      bank = bank_names[(seed + 2) % 4];
+      parity_stream(DRAIN, 2, {"b_", bank}, address, parents, 2 * address + (bank[1] == "r"), "DRAIN set B");
+
+      address = random_below(4);
+      bank = bank_names[(seed + 3) % 4];
+      parity_stream(BUILD, 2, {"b_", bank}, address, grandparents, address, "BUILD set B");
+      expect_active(0, "BUILD k=2");
+
+      // PROVE reads every entry of the active set in round 1, and eq in its third pass
+      what = "PROVE set A";
+      send_packet(layer2.load);
+      run_command(LOAD, 2, {what, " LOAD"}, 20000);
+      node_sequence(layer2.eq);
+      run_command(EQ, 2, {what, " EQ"}, 20000);
+      address = random_below(4);
+      coordinate = random_below(4);
+      bank = bank_names[seed % 4];
+      parity_prove(2, {"a_", bank}, address, coordinate, layer2.challenges, what);
+      flip_parity({"a_", bank}, address, coordinate, {what, ", repair"});
+      clear_errors(what);
+      clean_sumcheck(what);
+
+      what = "PROVE set B";
+      children.delete();
+      for (int i = 0; i < 16; i++)
+        children.push_back(random_beat());
+      eq_words.delete();
+      prove_words.delete();
+      for (int i = 0; i <= 2; i++) begin
+        eq_words.push_back(random_word());
+        prove_words.push_back(random_word());
+      end
+      model = new;
+      model.load(3, children);
+      model.build(3);
+      model.eq(2, eq_words);
+      model.prove(2, prove_words);
+      send_packet(children);
+      run_command(LOAD, 3, {what, " LOAD"}, 20000);
+      run_command(BUILD, 3, {what, " BUILD"}, 20000);
+      sink_data.delete();
+      sink_last.delete();
+      expect_active(1, what);
+      node_sequence(eq_words);
+      run_command(EQ, 2, {what, " EQ"}, 20000);
+      address = random_below(4);
+      coordinate = random_below(4);
+      bank = bank_names[(seed + 1) % 4];
+      parity_prove(2, {"b_", bank}, address, coordinate, prove_words, what);
+      flip_parity({"b_", bank}, address, coordinate, {what, ", repair"});
+      clear_errors(what);
+      wait_idle(40, what);
+      expect_active(1, what);
+      node_sequence(eq_words);
+      run_command(EQ, 2, {what, " EQ, clean"}, 20000);
+      node_prove(prove_words);
+      run_command(PROVE, 2, {what, ", clean"}, 50000);
+      expect_messages(model.messages, {what, ", clean"});
+      model.drain(0);
+      run_command(DRAIN, 0, {what, " DRAIN, clean"}, 20000);
+      expect_stream(model.beats, {what, " DRAIN, clean"});
+
+      what = "PROVE eq";
+      send_packet(layer2.load);
+      run_command(LOAD, 2, {what, " LOAD"}, 20000);
+      node_sequence(layer2.eq);
+      run_command(EQ, 2, {what, " EQ"}, 20000);
+      parity_prove(2, "eq", random_below(4), random_below(4), layer2.challenges, what);
+      clear_errors(what);
+      clean_sumcheck(what);
+
+      // EQ k=8 waits for r3 with eq[0] to eq[3] written; the third expansion reads them
+      what = "EQ k=8";
+      node_base = node_sent;
+      node_limit = node_base + 3;
+      node_sequence(layer8.eq);
+      write_command(EQ, 8);
+      wait_until(NODE_SENT, node_base + 3, 2000, {what, ", w, r1 and r2"});
+      wait_clk(100);
+      flip_parity("eq", random_below(4), random_below(4), what);
+      release_links();
+      expect_error(ERROR_PARITY, what);
+      write_command(EQ, 2);
+      expect_error(ERROR_PARITY | ERROR_BUSY, {what, ", command while the error is set"});
+      wait_until(NODE_SENT, node_base + 9, 2000, {what, ", r4 to r8 discarded"});
+      expect_quiet(what);
+      clear_errors(what);
+      clean_sumcheck(what);
+      stall_shuffle = 0;
     endtask
 
     //--------------------------------------------------------------------------------------------------
@@ -1896,7 +2199,8 @@ package scu_bench_pkg;
         "workload": watchdog_ns = 200_000;
         "commands": watchdog_ns = 300_000;
         "backpressure": watchdog_ns = 400_000;
-        "errors": watchdog_ns = 300_000;
+        "errors": watchdog_ns = 600_000;
+        "parity": watchdog_ns = 300_000;
         default: watchdog_ns = 400_000;
       endcase
 
@@ -1915,7 +2219,11 @@ package scu_bench_pkg;
         "workload": test_workload();
         "commands": test_commands();
         "backpressure": test_backpressure();
-        "errors": test_errors();
+        "errors": begin
+          test_errors();
+          test_parity();
+        end
+        "parity": test_parity();
         "reset_core": test_reset(1, 0);
         "reset_apb": test_reset(0, 1);
         "reset_both": test_reset(1, 1);
