@@ -87,17 +87,23 @@ own:
 	openroad -python -exit flow/scripts/check_floorplan.py $(FINAL_ODB) \
 	    --min-routing-layer M1 --max-routing-layer M7 --growth 10
 
-# hand-off views from the final layout and sign-off's parasitics, a timing model per corner in its own session
+# hand-off views from the final layout and sign-off's parasitics: a timing model per corner in its own session,
+# and constraints that stand alone for each mode and corner; the check times the layout against them
 VIEWS := build/views
 VIEWS_RUN = VIEWS_DB=$(FINAL_ODB) VIEWS_SDC=$(SDC) VIEWS_DIR=$(VIEWS) \
-  openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/scripts/views.tcl
+  openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
 views:
 	test -f $(FINAL_ODB) && test -f $(SPEF_SLOW) && test -f $(SPEF_FAST)
-	$(VIEWS_RUN)
-	VIEWS_CORNER=slow VIEWS_SPEF=$(SPEF_SLOW) $(VIEWS_RUN)
-	VIEWS_CORNER=fast VIEWS_SPEF=$(SPEF_FAST) $(VIEWS_RUN)
-	python3 scripts/check_views.py $(VIEWS)
+	$(VIEWS_RUN) flow/scripts/views.tcl
+	VIEWS_CORNER=slow VIEWS_SPEF=$(SPEF_SLOW) $(VIEWS_RUN) flow/scripts/views.tcl
+	VIEWS_CORNER=fast VIEWS_SPEF=$(SPEF_FAST) $(VIEWS_RUN) flow/scripts/views.tcl
+	for mode in func shift; do \
+	  VIEWS_MODE=$$mode VIEWS_CORNER=slow VIEWS_SPEF=$(SPEF_SLOW) $(VIEWS_RUN) flow/scripts/views_sdc.tcl || exit 1; \
+	  VIEWS_MODE=$$mode VIEWS_CORNER=fast VIEWS_SPEF=$(SPEF_FAST) $(VIEWS_RUN) flow/scripts/views_sdc.tcl || exit 1; \
+	done
+	rm -f $(VIEWS)/culcairn_scu.sdc
+	python3 scripts/check_views.py $(VIEWS) --database $(FINAL_ODB) --work build/views_check --threads 4
 
 # floorplan picture of the final layout for the README, cells coloured by unit
 PICTURE := build/floorplan.png
@@ -111,8 +117,7 @@ picture:
 signoff: flow-eco
 	status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) own || status=1; \
-	$(MAKE) views || status=1; \
+	$(MAKE) -k -j 2 --output-sync=target own views || status=1; \
 	$(MAKE) picture || status=1; \
 	exit $$status
 

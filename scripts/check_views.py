@@ -1,21 +1,50 @@
 # Hand-off views against the L-shaped die and against each other
 import argparse
+import concurrent.futures
 import os
 import re
+import subprocess
 import sys
 
 # Die corners of the frozen outline, in um
 DIE = [0, 0, 303.48, 0, 303.48, 102.60, 152.82, 102.60, 152.82, 203.04, 0, 203.04]
 # Voltage and temperature of each corner's cell libraries
 CORNERS = {"ss": (0.63, 100.0), "ff": (0.77, 0.0)}
-VIEWS = [".lef", ".v", ".pg.v", ".sdc", ".gds", "_ss.lib", "_ff.lib", "_ss.spef", "_ff.spef"]
+MODES = ("func", "shift")
+TAGS = {"ss": "slow", "ff": "fast"}
+VIEWS = [".lef", ".v", ".pg.v", ".gds", "_ss.lib", "_ff.lib", "_ss_early.lib", "_ff_early.lib", "_ss.spef", "_ff.spef"] + \
+    [f"_{mode}_{tag}.sdc" for mode in MODES for tag in TAGS]
+# A late arc may be earlier than the layout's latest path, and an early arc later than its earliest, by this much
+TOLERANCE_PS = 3.0
+# A standalone SDC must give every port the project SDC's worst slack within this
+SDC_TOLERANCE_PS = 1.0
+# Loads and input slews at which the models are compared with the layout: up to twice the project's 10 fF, and
+# the slew at which the models' scalar checks are written
+LOADS_FF = (2.88, 5.76, 11.52, 23.04)
+SLEWS_PS = (0,)
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.dirname(HERE)
 
 parser = argparse.ArgumentParser()
 parser.add_argument("views", help="folder of the views")
 parser.add_argument("--design", default="culcairn_scu")
 parser.add_argument("--lef", help="abstract to check in place of the folder's")
 parser.add_argument("--die", type=float, nargs="+", default=DIE, help="die corners in um, x y for each")
+parser.add_argument("--database", help="final layout, for the timing checks")
+parser.add_argument("--sdc", default=os.path.join(ROOT, "flow/constraints/culcairn_scu.sdc"), help="project constraints")
+parser.add_argument("--work", default="build/views_check", help="folder for the OpenROAD sessions")
+parser.add_argument("--parts", default="sdc,arcs,integration",
+                    help="timing checks after the file checks, comma-separated: sdc (standalone constraints), "
+                         "arcs (models against the layout), integration (two instances from the views alone)")
+parser.add_argument("--threads", type=int, default=4, help="OpenROAD sessions at a time, each on one thread")
+parser.add_argument("--measured", action="store_true",
+                    help="compare with the layout's tables already in the work folder, without timing it again")
 args = parser.parse_args()
+parts = set(filter(None, args.parts.split(",")))
+if parts - {"sdc", "arcs", "integration"}:
+    parser.error(f"unknown parts {sorted(parts - {'sdc', 'arcs', 'integration'})}")
+if parts & {"sdc", "arcs"} and not args.database and not args.measured:
+    parser.error("the sdc and arcs parts need --database")
 
 
 def fail(reason):
@@ -235,10 +264,39 @@ def clock_to_output(pin_group):
     return worst
 
 
+def model_arcs(library, design):
+    """{(kind, port, clock, rise or fall): (loads or None, values, pin capacitance)} for the setup, hold and
+    clock-to-output arcs."""
+    found = {}
+    cells = [g for g in children(library, "cell") if g[1] == [design]]
+    if len(cells) != 1:
+        fail(f"the library {library[1][0]} has no cell {design}")
+    groups = children(cells[0], "pin") + [p for bus in children(cells[0], "bus") for p in children(bus, "pin")]
+    for group in groups:
+        for timing in children(group, "timing"):
+            kind = {"setup_rising": "setup", "hold_rising": "hold", "rising_edge": "late"}.get(timing[2].get("timing_type"))
+            clock = timing[2].get("related_pin")
+            if not kind or not clock:
+                continue
+            for table in children(timing, "rise_constraint") + children(timing, "fall_constraint") + \
+                    children(timing, "cell_rise") + children(timing, "cell_fall"):
+                values = [float(v) for row in table[2].get("values", []) for v in row.split(",")]
+                index = [float(v) for row in table[2].get("index_1", []) for v in row.split(",")]
+                if not values or (index and len(index) != len(values)) or (not index and len(values) != 1):
+                    fail(f"{group[1][0]} has a {table[0]} table from {clock} that does not parse")
+                edge = "rise" if "rise" in table[0] else "fall"
+                found[(kind, group[1][0], clock, edge)] = (index or None, values, float(group[2].get("capacitance", 0)))
+    return found
+
+
 models = {}
+arcs = {}
 for corner, (voltage, temperature) in CORNERS.items():
     path = paths[f"_{corner}.lib"]
     library = parse_liberty(path)
+    arcs[corner] = model_arcs(library, args.design)
+    early = model_arcs(parse_liberty(paths[f"_{corner}_early.lib"]), args.design)
+    arcs[corner].update({("early",) + key[1:]: table for key, table in early.items() if key[0] == "late"})
     attributes = library[2]
     cells = [g for g in children(library, "cell") if g[1] == [args.design]]
     if len(cells) != 1:
@@ -283,4 +341,154 @@ for name, slow in models["ss"].items():
     if slow is not None and fast > 0.8 * slow:
         fail(f"{name} has a clock-to-output delay of {fast:.1f} at FF, above 80% of the {slow:.1f} at SS")
 
-print(f"views: PASS ({len(ports)} ports, die {die_area / 1e6:g} um2 in {len(outline)} OVERLAP rectangles)")
+print(f"views: files agree ({len(ports)} ports, die {die_area / 1e6:g} um2 in {len(outline)} OVERLAP rectangles)")
+
+
+# OpenROAD sessions, one corner each
+def session(job):
+    name, script, environment = job
+    log = os.path.join(args.work, f"{name}.log")
+    with open(log, "w") as stream:
+        status = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit", script],
+                                env=dict(os.environ, **environment), stdout=stream, stderr=subprocess.STDOUT).returncode
+    errors = [line.strip() for line in open(log) if line.startswith("Error")]
+    return name, status, errors, log
+
+
+os.makedirs(args.work, exist_ok=True)
+jobs = []
+for tag, corner in TAGS.items():
+    layout = {"VIEWS_CORNER": corner, "VIEWS_DB": args.database or "", "VIEWS_SPEF": paths[f"_{tag}.spef"]}
+    timing = os.path.join(HERE, "views_timing.tcl")
+    if "sdc" in parts:
+        for mode in MODES:
+            for origin, sdc in (("project", args.sdc), ("standalone", paths[f"_{mode}_{tag}.sdc"])):
+                name = f"slack_{mode}_{tag}_{origin}"
+                jobs.append((name, timing, dict(layout, VIEWS_SDC=sdc, VIEWS_MODE=mode,
+                                                VIEWS_OUT=os.path.join(args.work, f"{name}.tsv"))))
+    if "arcs" in parts:
+        name = f"arcs_{tag}"
+        jobs.append((name, timing, dict(layout, VIEWS_SDC=paths[f"_func_{tag}.sdc"], VIEWS_MODE="func", VIEWS_ARCS="1",
+                                        VIEWS_LOADS=" ".join(map(str, LOADS_FF)), VIEWS_SLEWS=" ".join(map(str, SLEWS_PS)),
+                                        VIEWS_OUT=os.path.join(args.work, f"{name}.tsv"))))
+    if "integration" in parts:
+        jobs.append((f"integration_{tag}", os.path.join(HERE, "views_integration.tcl"),
+                     {"VIEWS_CORNER": corner, "VIEWS_DIR": args.views, "VIEWS_WORK": args.work}))
+# The model sessions take longest, so they start first
+jobs.sort(key=lambda job: not job[0].startswith("arcs"))
+if args.measured:
+    jobs = [job for job in jobs if job[0].startswith("integration")]
+for job in jobs:
+    if os.path.exists(os.path.join(args.work, f"{job[0]}.tsv")):
+        os.remove(os.path.join(args.work, f"{job[0]}.tsv"))
+with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, min(args.threads, 4))) as pool:
+    results = list(pool.map(session, jobs))
+for name, status, errors, log in results:
+    if status or errors:
+        fail(f"the session {name} did not finish: {errors[0] if errors else f'exit {status}'} (see {log})")
+
+
+def measured(name):
+    """Lines of a session's table, split; fails on a missing table or a line that does not parse."""
+    path = os.path.join(args.work, f"{name}.tsv")
+    if not os.path.isfile(path):
+        fail(f"the session {name} wrote no {path}")
+    rows = []
+    for number, line in enumerate(open(path), 1):
+        fields = line.rstrip("\n").split("\t")
+        try:
+            values = [float(v) for v in fields[-2:]] if fields[0] == "slack" else [float(fields[-1])]
+        except ValueError:
+            fail(f"{path} line {number} does not parse: {line.strip()}")
+        if (fields[0] == "slack" and len(fields) != 4) or (fields[0] != "slack" and len(fields) != 6):
+            fail(f"{path} line {number} does not parse: {line.strip()}")
+        rows.append(fields[:-len(values)] + values)
+    if not rows:
+        fail(f"{path} is empty")
+    return rows
+
+
+failures = []
+
+# Standalone constraints against the project's, port by port
+if "sdc" in parts:
+    for tag in TAGS:
+        for mode in MODES:
+            project = {row[1]: row[2:] for row in measured(f"slack_{mode}_{tag}_project")}
+            standalone = {row[1]: row[2:] for row in measured(f"slack_{mode}_{tag}_standalone")}
+            if set(project) != set(standalone):
+                fail(f"the {mode} {tag.upper()} sessions timed different ports")
+            worst = (0.0, None, None)
+            for port, slacks in project.items():
+                for check, ours, theirs in zip(("setup", "hold"), standalone[port], slacks):
+                    bounded = abs(ours) < 1e20 and abs(theirs) < 1e20
+                    difference = abs(ours - theirs) if bounded else (0.0 if ours == theirs else float("inf"))
+                    if difference > worst[0]:
+                        worst = (difference, port, check)
+            line = f"sdc {mode} {tag.upper()}: {len(project)} ports, largest slack difference {worst[0]:.2f} ps"
+            print(line + (f" ({worst[2]} at {worst[1]})" if worst[1] else ""))
+            if worst[0] > SDC_TOLERANCE_PS:
+                failures.append(f"{args.design}_{mode}_{tag}.sdc moves the {worst[2]} slack at {worst[1]} by "
+                                f"{worst[0]:.2f} ps")
+
+
+def lookup(table, x):
+    index, values = table[:2]
+    if index is None:
+        return values[0]
+    for i in range(len(index) - 1):
+        if x <= index[i + 1] or i == len(index) - 2:
+            return values[i] + (values[i + 1] - values[i]) * (x - index[i]) / (index[i + 1] - index[i])
+
+
+# Models against the layout: positive errors are optimistic. A timer reads an output's table at the outside
+# load plus the model's own pin capacitance, so the model is read there.
+if "arcs" in parts:
+    for tag in TAGS:
+        worst = {}
+        compared = 0
+        found = set()
+        for kind, port, clock, edge, point, value in measured(f"arcs_{tag}"):
+            key = (kind, port, clock, edge)
+            found.add(key)
+            if key not in arcs[tag]:
+                failures.append(f"{tag.upper()} has no {kind} arc {port} {edge} from {clock}, which the layout times")
+                continue
+            table = arcs[tag][key]
+            point = float(point)
+            if table[0] and not table[0][0] <= point + table[2] <= table[0][-1]:
+                continue
+            model = lookup(table, point + table[2] if table[0] else point)
+            error = model - value if kind == "early" else value - model
+            compared += 1
+            if kind not in worst or error > worst[kind][0]:
+                worst[kind] = (error, port, clock, edge, point, model, value)
+            if error > TOLERANCE_PS:
+                failures.append(f"{tag.upper()} {kind} {port} {edge} from {clock} at {point:g}: model {model:.1f}, "
+                                f"layout {value:.1f}, {error:.1f} ps optimistic")
+        unmatched = sorted(set(arcs[tag]) - found)
+        for kind in ("setup", "hold", "late", "early"):
+            if kind not in worst:
+                fail(f"no {kind} arc of the {tag.upper()} model was compared")
+            error, port, clock, edge, point, model, value = worst[kind]
+            unit = "fF" if kind in ("late", "early") else "ps slew"
+            print(f"arcs {tag.upper()} {kind}: worst {error:+.1f} ps on {port} ({edge}, {clock}, {point:g} {unit}: "
+                  f"model {model:.1f}, layout {value:.1f}), "
+                  f"{sum(1 for f in failures if f.startswith(f'{tag.upper()} {kind} '))} beyond {TOLERANCE_PS:g} ps")
+        print(f"arcs {tag.upper()}: {compared} comparisons, {len(unmatched)} model arcs the layout does not time"
+              + (f" ({unmatched[0][0]} {unmatched[0][1]} from {unmatched[0][2]} first)" if unmatched else ""))
+
+# Two instances from the views alone
+if "integration" in parts:
+    for tag in TAGS:
+        lines = [line.rstrip() for line in open(os.path.join(args.work, f"integration_{tag}.log"))
+                 if line.startswith("views integration")]
+        print("\n".join(lines))
+        if sum(1 for line in lines if " path core_a/" in line) != 2:
+            fail(f"the {tag.upper()} integration session timed no setup and hold path between the instances")
+
+if failures:
+    for failure in failures[:20]:
+        print(f"  {failure}")
+    fail(f"{len(failures)} differences beyond the tolerance, {failures[0]} first")
+print(f"views: PASS ({', '.join(['files'] + sorted(parts))})")

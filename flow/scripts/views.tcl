@@ -9,35 +9,8 @@ file mkdir $views
 # of its own with VIEWS_CORNER set, and the other views are written in a session without it
 if {[info exists ::env(VIEWS_CORNER)]} {
   set corner $::env(VIEWS_CORNER)
-  set tag [dict get {slow SS fast FF} $corner]
-  set platform [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
-
-  # Libraries, the platform's WC or BC list with the SRAM
-  # The model takes its units and nominal conditions from the first library read, so the SRAM's typical
-  # view comes last
-  suppress_message STA 1212
-  foreach flavour {L R SL} {
-    foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-      read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}VT_${tag}_nldm_$release.lib.gz
-    }
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavour}VT_${tag}_nldm_220123.lib
-  }
-  read_liberty $platform/lib/NLDM/fakeram_256x128.lib
-  read_db $database
-
-  # Extracted parasitics
-  # The tree builder escapes the slash in names under a kept module. Sign-off extracts from a copy without
-  # the escapes, so they are removed here too, and the parasitics are read with their own divider, which
-  # keeps that slash apart from the hierarchy.
-  foreach object [concat [[ord::get_db_block] getInsts] [[ord::get_db_block] getNets]] {
-    if {[regsub -all {\\/} [$object getName] / plain]} {
-      $object rename $plain
-    }
-  }
   set spef $::env(VIEWS_SPEF)
-  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
-  read_spef $spef
-  sta::set_path_divider /
+  source [file dirname [info script]]/views_load.tcl
   file copy -force $spef $views/${design}_[string tolower $tag].spef
 
   # Functional constraints against the built tree, without drivers and loads
@@ -69,6 +42,57 @@ if {[info exists ::env(VIEWS_CORNER)]} {
   set stream [open $model w]
   puts -nonewline $stream $text
   close $stream
+
+  # Earliest clock-to-output arrivals at every load of the model's tables
+  # The model's own arcs are the latest paths without derates, so these are taken without derates too. A timer
+  # adds the model's output pin capacitance, the port's own wire, to the load before it reads a table, so
+  # each table load stands for that much less outside the block.
+  foreach type {-cell_delay -net_delay} {
+    set_timing_derate -early 1.0 $type
+    set_timing_derate -late 1.0 $type
+  }
+  set_timing_derate -early 1.0 -cell_delay [get_lib_cells */fakeram_256x128]
+  set_timing_derate -late 1.0 -cell_delay [get_lib_cells */fakeram_256x128]
+  set loads {}
+  foreach {match values} [regexp -all -inline {index_1\("([^"]*)"\)} $text] {
+    lappend loads {*}[lmap value [split $values ,] { string trim $value }]
+  }
+  set own {}
+  foreach {match port capacitance} [regexp -all -inline {pin\("([^"]+)"\) \{\s*direction : output;\s*capacitance : ([0-9.]+);} $text] {
+    dict set own $port $capacitance
+  }
+  set clocks [lmap clock [all_clocks] { get_name $clock }]
+  set arrivals $views/${design}_[string tolower $tag]_early.tsv
+  set stream [open $arrivals w]
+  foreach load [lsort -real -unique $loads] {
+    dict for {port capacitance} $own {
+      set_load [expr {max($load - $capacitance, 0.0)}] [get_ports $port]
+    }
+    read_parasitics $spef
+    sta::worst_slack_cmd min
+    dict for {port capacitance} $own {
+      set vertex [lindex [[sta::get_port_pin_error port [get_ports $port]] vertices] 0]
+      foreach rf {rise fall} {
+        set earliest {}
+        set paths [$vertex path_iterator $rf min]
+        while {[$paths has_next]} {
+          set path [$paths next]
+          if {[regexp {^\S+ \S+ [v^]min (\S+) \^ } [$path tag] -> clock] && $clock in $clocks} {
+            if {![dict exists $earliest $clock] || [$path arrival] < [dict get $earliest $clock]} {
+              dict set earliest $clock [$path arrival]
+            }
+          }
+        }
+        $paths finish
+        dict for {clock seconds} $earliest {
+          puts $stream [join [list $port $clock $rf $load [format %.3f [sta::time_sta_ui $seconds]]] \t]
+        }
+      }
+    }
+  }
+  close $stream
+  exec python3 [file dirname [info script]]/views_early.py $model $arrivals $views/${design}_[string tolower $tag]_early.lib
+  file delete $arrivals
   exit
 }
 
@@ -98,6 +122,5 @@ foreach library [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical $views/$design.v
 write_verilog -include_pwr_gnd -remove_cells $physical $views/$design.pg.v
 
-# Layout and constraints
+# Layout
 file copy -force [file rootname $database].gds $views/$design.gds
-file copy -force $::env(VIEWS_SDC) $views/$design.sdc
