@@ -94,6 +94,7 @@ def show(rect):
 # Abstract: size, pins and obstructions by layer
 macro = None
 size = None
+symmetry = []
 pins = {}
 obstructions = {}
 pin = None
@@ -124,6 +125,8 @@ for statement in re.sub(r"#[^\n]*", "", open(paths[".lef"]).read()).split(";"):
         continue
     if words[0] == "SIZE" and len(words) == 4:
         size = (nanometres(words[1]), nanometres(words[3]))
+    elif words[0] == "SYMMETRY":
+        symmetry = words[1:]
     elif words[0] == "LAYER":
         layer = words[1]
     elif words[0] == "RECT" and section == "obs":
@@ -134,6 +137,8 @@ for statement in re.sub(r"#[^\n]*", "", open(paths[".lef"]).read()).split(";"):
         pins[pin][words[0].lower()] = words[1]
 if macro is None or size is None:
     fail(f"{paths['.lef']} holds no macro {args.design} with a size")
+if symmetry != ["Y"]:
+    fail(f"the LEF's symmetry is {' '.join(symmetry) or 'missing'}, not Y (R0 and MY)")
 
 # Size and outline
 if size != (width, height):

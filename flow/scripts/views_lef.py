@@ -80,5 +80,10 @@ for layer, body in re.findall(r"LAYER\s+(\S+)\s*;(.*?)(?=LAYER|\Z)", obstruction
 lines.append(f"{indent}  LAYER OVERLAP ;")
 lines += [f"{indent}    RECT  {' '.join(number(v) for v in rect)} ;" for rect in outline]
 lines.append(f"{indent}END\n")
+text = text[:obstructions.start()] + "\n".join(lines) + text[obstructions.end():]
+
+# Allowed orientations: R0 and its mirror about the y axis, which keep the stream ports on the south edge
+text = re.sub(r"^\s*SYMMETRY[^;]*;\n", "", text, flags=re.M)
+text = re.sub(r"^(\s*)(SIZE[^;]*;\n)", r"\1\2\1SYMMETRY Y ;\n", text, count=1, flags=re.M)
 with open(args.output, "w") as stream:
-    stream.write(text[:obstructions.start()] + "\n".join(lines) + text[obstructions.end():])
+    stream.write(text)
