@@ -187,3 +187,14 @@ One row per run that decided something. Figures at SS unless noted; slacks in ps
      - 0 (router), deck passed
      - 90,051 placed
      - r17_eco_scan_inputs.rst
+   * - r19
+     - 384813f (ci2), 13d62d8 (ci3)
+     - make ci in fresh clones: function checks beside the flow through global placement, the outline
+       computed once per make call; 15 min 21 s (28 min 0 s before)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r19_ci_time.rst
