@@ -105,8 +105,9 @@ The scan shift simulation and the floorplan check had not finished when this rec
 Both were run again on the same layout in the next session, with the scripts of commit ffc7730: every
 chain shifted clean (8 passed, 0 failed; chain 7 on pclk 3,277 bits checked) and the floorplan check
 passed (utilization 55.8% of the L core, 9 macros, 8 chains, 90,931 nets routed on M1 to M7). The
-port-buffer rule that the floorplan check gained later fails this layout (232 buffers more than
-5 um from their pins, the farthest 214.7 um at scan_out[1]).
+port-buffer rule that the floorplan check gained later fails this layout (181 output buffers more than
+4 um from their pins, the farthest 214.7 um at scan_out[1], and 12 input buffers more than 10 um, the
+farthest 57.2 um at rst_n).
 
 What was not run or not checked
 -------------------------------

@@ -14,7 +14,8 @@ parser.add_argument("--growth", type=float, default=0.0, help="points the flow m
 parser.add_argument("--halo", type=float, default=1.5, help="keep-out around each macro, um")
 parser.add_argument("--channel", type=float, default=10.0, help="channel in front of macro pins, um")
 parser.add_argument("--chains", type=int, default=8)
-parser.add_argument("--port-buffer", type=float, default=5.0, help="largest gap from a port buffer to its pin, um")
+parser.add_argument("--output-buffer", type=float, default=4.0, help="largest gap from an output's buffer to its pin, um")
+parser.add_argument("--input-buffer", type=float, default=10.0, help="largest gap from an input's buffer to its pin, um")
 parser.add_argument("--top-layer", default="M7", help="highest signal routing layer")
 parser.add_argument("--min-routing-layer", default=os.environ.get("MIN_ROUTING_LAYER"))
 parser.add_argument("--max-routing-layer", default=os.environ.get("MAX_ROUTING_LAYER"))
@@ -261,8 +262,13 @@ if stream_x["s_axis"] and stream_x["m_axis"]:
     if max(x1 for _, x1 in stream_x["s_axis"]) >= min(x0 for x0, _ in stream_x["m_axis"]):
         fail("s_axis_* pins are not all west of m_axis_*")
 
-# port buffers beside their pins, so that no output drives a long wire to its pin
-far = []
+# port buffers beside their pins
+# An output buffer's wire to its pin slows it under the outside load, which the timing model leaves out:
+# 4 um of signal wire (32 ohm/um) adds 3 ps at 23 fF. An input's wire only adds capacitance, which the model
+# carries on the pin.
+far = {"INPUT": [], "OUTPUT": []}
+limits = {"INPUT": args.input_buffer, "OUTPUT": args.output_buffer}
+farthest = {"INPUT": 0, "OUTPUT": 0}
 buffers = 0
 for term in block.getBTerms():
     net = term.getNet()
@@ -275,14 +281,22 @@ for term in block.getBTerms():
     cell = box_of(iterms[0].getInst().getBBox())
     pin = box_of(term.getBBox())
     gap = max(cell[0] - pin[2], pin[0] - cell[2], 0) + max(cell[1] - pin[3], pin[1] - cell[3], 0)
-    if gap > round(args.port_buffer * dbu):
-        far.append((gap, term.getName()))
-print(f"port buffers: {buffers}, farthest {microns(max(far + [(0, '')])[0]):.1f} um from its pin")
+    direction = term.getIoType()
+    if direction not in far:
+        fail(f"port {term.getName()} has a buffer but is {direction}")
+    else:
+        farthest[direction] = max(farthest[direction], gap)
+        if gap > round(limits[direction] * dbu):
+            far[direction].append((gap, term.getName()))
+print(f"port buffers: {buffers}, farthest {microns(farthest['INPUT']):.1f} um from an input pin "
+      f"and {microns(farthest['OUTPUT']):.1f} um from an output pin")
 if not buffers:
     fail("no port buffer found")
-if far:
-    gap, name = max(far)
-    fail(f"{len(far)} port buffers more than {args.port_buffer:g} um from their pins, {name} at {microns(gap):.1f} um")
+for direction, gaps in far.items():
+    if gaps:
+        gap, name = max(gaps)
+        fail(f"{len(gaps)} {direction.lower()} buffers more than {limits[direction]:g} um from their pins, "
+             f"{name} at {microns(gap):.1f} um")
 
 
 # scan chains, traced through buffers and inverters
