@@ -235,10 +235,30 @@ if {$step eq "hold"} {
 # stopped on a route that reached one of a net's two pins (RSZ-0074). Nor does it swap pins: a swap
 # reconnects the net, which is then routed again, and in round 1 on r09's layout a 69-pin net routed
 # anew lost 26 ps to a load for the 3 ps that the swap had gained.
+#
+# Resizing a cell routes its nets again, and a wide net routed anew takes another tree: in run r18 a
+# 45-pin net from the lane's product_valid lost 15 ps that way and undid the round's repair. So the setup
+# repair leaves every cell with a pin on a net of SCU_ECO_WIDE_NET pins or more as it is.
 repair_design -slew_margin 10 -verbose
 if {$step eq "setup"} {
+  set held {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ne "CLOCK" && [llength [$net getITerms]] >= $::env(SCU_ECO_WIDE_NET)} {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$inst isDoNotTouch]} {
+          $inst setDoNotTouch 1
+          dict set held [$inst getName] $inst
+        }
+      }
+    }
+  }
+  puts "ECO cells held on nets of $::env(SCU_ECO_WIDE_NET) pins or more: [dict size $held]"
   repair_timing -setup -setup_margin $::env(SCU_ECO_SETUP_MARGIN) -skip_buffer_removal -skip_gate_cloning \
     -skip_buffering -skip_pin_swap -verbose
+  dict for {name inst} $held {
+    $inst setDoNotTouch 0
+  }
   repair_timing -hold -hold_margin $::env(SCU_ECO_HOLD_MARGIN) -verbose
 } else {
   repair_timing -hold -hold_margin $::env(SCU_ECO_HOLD_MARGIN) -verbose
@@ -409,8 +429,11 @@ dict for {name kind} $changed_cells {
     }
   }
 }
+# A wide net that is only a neighbour keeps its wire too, held like the clock nets, since routing it
+# anew would give it another tree.
 set cleared 0
 set clock_pins_near 0
+set wide_nets {}
 dict for {name value} $reroute {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
@@ -420,13 +443,27 @@ dict for {name value} $reroute {
     incr clock_pins_near
     continue
   }
+  if {[llength [$net getITerms]] >= $::env(SCU_ECO_WIDE_NET) && ![dict exists $changed_nets $name]
+      && [$net getWire] ne "NULL"} {
+    set on_changed 0
+    foreach iterm [$net getITerms] {
+      set cell [[$iterm getInst] getName]
+      if {[dict exists $changed_cells $cell] && [dict get $changed_cells $cell] ne "vt"} {
+        set on_changed 1
+      }
+    }
+    if {!$on_changed} {
+      lappend wide_nets $net
+      continue
+    }
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
     incr cleared
   }
 }
-puts "ECO cells near the changes: [dict size $neighbours], nets to route: [dict size $reroute], wires removed: $cleared, clock nets among them kept: $clock_pins_near"
+puts "ECO cells near the changes: [dict size $neighbours], nets to route: [dict size $reroute], wires removed: $cleared, clock nets among them kept: $clock_pins_near, wide nets kept: [llength $wide_nets]"
 
 # Global routing of the changed nets
 global_route -end_incremental
@@ -495,7 +532,7 @@ proc recode_wire {wire type} {
   $encoder end
   rename $encoder ""
 }
-foreach net $clock_nets {
+foreach net [concat $clock_nets $wide_nets] {
   recode_wire [$net getWire] FIXED
 }
 
@@ -512,7 +549,7 @@ foreach net [$block getNets] {
 set_propagated_clock [all_clocks]
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
-foreach net $clock_nets {
+foreach net [concat $clock_nets $wide_nets] {
   recode_wire [$net getWire] ROUTED
 }
 check_clock_wires "detailed routing"
