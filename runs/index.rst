@@ -198,3 +198,14 @@ One row per run that decided something. Figures at SS unless noted; slacks in ps
      - 
      - 
      - r19_ci_time.rst
+   * - r18
+     - 384813f from a clean checkout, sign-off at d12c1ed
+     - port buffers at their pins; make signoff: SIGNOFF FAIL (setup on two endpoints after the ECO
+       routed a 46-pin net anew)
+     - -12.0 (sign-off), -10.5 before the ECO
+     - -18.4
+     - +5.1
+     - 0
+     - 0 (router), deck passed
+     - 89,008 placed
+     - r18_port_buffers.rst

@@ -237,7 +237,7 @@ if {$step eq "hold"} {
 # anew lost 26 ps to a load for the 3 ps that the swap had gained.
 #
 # Resizing a cell routes its nets again, and a wide net routed anew takes another tree: in run r18 a
-# 45-pin net from the lane's product_valid lost 15 ps that way and undid the round's repair. So the setup
+# 46-pin net from the lane's product_valid lost 15 ps that way and undid the round's repair. So the setup
 # repair leaves every cell with a pin on a net of SCU_ECO_WIDE_NET pins or more as it is.
 repair_design -slew_margin 10 -verbose
 if {$step eq "setup"} {
