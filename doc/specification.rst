@@ -568,6 +568,13 @@ detailed routing and compared before and after, so the tree's arrivals cannot mo
 30 ps above zero, because on run r09's layout each round lost 23 to 26 ps between its repair and the
 extraction (run r15).
 
+A wide net routed anew takes another tree, whose wire to the worst load can be much slower. In run r18
+the setup repair resized one load of a 46-pin net from the lane's product_valid, and the round lost
+15 ps on that net's new route, which left the block 12 ps short. The setup repair therefore leaves every
+cell with a pin on a net of 32 pins or more as it is, and such a net keeps its wire, held FIXED like the
+clock wires, where it is only a neighbour of a changed cell. On the same layout the round then ended at
++15.0 ps (run r20).
+
 The next round's setup step times the last one first and applies the stop rule. The loop stops when a
 round is clean (setup and hold met at both corners, no slew, capacitance or fanout violation), when
 setup slack gained less than 1 ps over the round before, or after SCU_ECO_ROUNDS rounds (two in
