@@ -1,87 +1,266 @@
 Integration notes
 =================
 
-These notes are for the team that places Culcairn-SCU in the core array. Ports, registers and link
-rules are in the interface document, the design in the specification.
+Culcairn-SCU is delivered as a hard macro for the core array of the proving accelerator, and these notes
+tell the integration team how to place it unchanged. Ports, registers and link rules are in the
+interface document, and the design is in the specification. Figures come from run r20 at commit
+208f4c8.
 
 Views
 -----
 
-The hand-off is the GDS, the LEF abstract, the gate-level netlist (with and without supply pins), SPEF
-and Liberty timing models for SS and FF, and the SDC. ``make views`` writes them to ``build/views`` from
-the final layout and sign-off's extraction, and ``scripts/check_views.py`` checks them against the die
-and against each other. The models are for the func mode. Each is written in a session with its corner
-alone, so that the fast model carries the fast clock-to-output delays, and from the constraints without
-driving cell and loads, which the model would otherwise fold into every arc. The SRAMs inside the macro
-have a typical view only, so every figure that depends on them carries a 10% derate and is an estimate.
+The hand-off is the GDS, the LEF abstract, the gate-level netlist (with and without supply pins), SPEF,
+two Liberty timing models for each of SS and FF, and an SDC for each mode and corner. ``make views``
+writes them to ``build/views`` from the final layout and sign-off's extraction, and
+``scripts/check_views.py`` checks them against the die, against each other and against the layout's own
+timing.
 
-What the models leave out was measured on the layout of run r03, at each corner:
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
 
-* Input setup and hold agree with the layout within 1 ps (417 of 421 setup arcs, all 417 hold arcs).
-  The other four are rst_n and presetn, whose bounded delay becomes a plain setup arc.
-* Clock-to-output is optimistic where a port's buffer drives a long wire to the pin, because the model
-  reads that wire as part of the external load: by 71 ps on tr_chal_ready, 44 ps on m_axis_tlast and
-  up to 33 ps on tr_msg_data at SS.
-* Each output has one (late) clock-to-output table. The earliest path of the layout is up to 277 ps
-  earlier at SS (apb_rdata[7]) and 154 ps at FF (tr_msg_valid), so hold on outputs must be judged with
-  that margin or on the netlist and SPEF.
-* The models carry no on-chip-variation derate, and the scan_out arcs appear although the func mode
-  leaves them untimed.
-* The kit's technology LEF has the OVERLAP layer commented out. OpenROAD then drops every obstruction
-  read after it, which is why OVERLAP comes last in the abstract. A technology LEF that defines OVERLAP
-  reads both rectangles of the L.
+   * - File
+     - Contents
+   * - ``culcairn_scu.gds``, ``culcairn_scu.lef``
+     - Layout, and its abstract with the L on the OVERLAP layer
+   * - ``culcairn_scu.v``, ``culcairn_scu.pg.v``
+     - Netlist without and with supply pins, fill, decap and taps left out
+   * - ``culcairn_scu_ss.spef``, ``culcairn_scu_ff.spef``
+     - Sign-off's extraction, one file per corner
+   * - ``culcairn_scu_ss.lib``, ``culcairn_scu_ff.lib``
+     - Late model: setup and hold arcs and the latest clock-to-output delay
+   * - ``culcairn_scu_ss_early.lib``, ``culcairn_scu_ff_early.lib``
+     - Early model: the same cell with the earliest clock-to-output delay
+   * - ``culcairn_scu_func_ss.sdc`` and the other three of func, shift, SS and FF
+     - Constraints of one mode at one corner, standalone
 
-The SDC sources the sign-off command's helper at_mean_arrival, which counts each port budget from the
-registers' mean clock arrival. A tool without that helper needs those lines given as plain -clock
-delays with the mean insertion delay of the corner added.
-
-Outline and pins
-----------------
+Outline and placement
+---------------------
 
 The macro is an L: a 303.48 x 203.04 um bounding box with its north-east quarter, from (152.82, 102.60)
 up, left free for the transcript node. The LEF describes the L with two rectangles on the OVERLAP layer,
-so that the notch stays open for placement. The pins are on the following edges.
+so that the notch stays open for placement. The kit's technology LEF has the OVERLAP layer commented
+out, and OpenROAD then drops every obstruction read after it, so OVERLAP comes last in the abstract. A
+technology LEF that defines OVERLAP reads both rectangles of the L, and the views check creates the
+layer before it reads the abstract.
+
+The macro may be placed at R0 and MY. Mirrored about the y axis and abutted against the east edge of an
+R0 copy, the two notches form one opening above the shared edge, in which the transcript nodes can sit,
+and both copies keep their stream ports on the south edge. The views check places exactly that pair.
+MX and R180 put the stream ports on the north edge, and they are not checked. Rotations by 90 degrees
+are not allowed, because they would turn the pins' routing layers across their preferred direction.
+
+The pins stand on the following edges. Each is 0.2 um long, lies on a routing track and touches the
+die edge, so the chip router can reach it from outside the outline on its own layer (not yet tried
+with a routed top). Signals inside the
+macro use M1 to M7, and the abstract blocks M1 to M9 over the whole L, so the chip must route around
+the macro, not over it. The outer 1.08 um of the die hold no cells; a chip cell or wire may abut the
+outline, apart from the tracks in front of the pins.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
      - Pins
+     - Layer
    * - West
      - clk, pclk, rst_n, presetn, apb_*, scan_*
+     - M4
    * - South
      - s_axis_* (west part), m_axis_* (east of it)
+     - M5
    * - Notch, horizontal inner edge
      - tr_msg_*
+     - M5
    * - Notch, vertical inner edge
      - tr_chal_*
+     - M4
+
+Every port has a buffer beside its pin (at most 2.7 um from an output pin and 5.6 um from an input pin um away in run r20), so an output's
+clock-to-output in the model covers the whole path inside the macro, and the chip sees only the
+buffer's own pin at each input.
 
 Power
 -----
 
-VDD and VSS are M9 straps 1.6 um wide at a 21.6 um pitch, which are the block's power pins. The chip
-grid should land on every M9 strap. Signals use M1 to M7 only, and M8 and M9 carry power. The static
-IR-drop limit of 3% per rail is the whole budget of the specification for this level, so any drop in
-the chip grid above the block comes on top of it and must be budgeted by the chip.
+VDD and VSS are vertical M9 straps 1.6 um wide at a 21.6 um pitch, which are the block's power pins,
+and the chip grid must connect to every one of them. The static IR drop inside the block was
+2.03% of VDD on the worst rail in run r20, measured from the M9 straps with the PROVE workload's
+power at SS (106.6 mW, of which the SRAMs' part rests on their abstract model and is an estimate). The
+specification's limit of 3% per rail covers the block and the chip grid above it together, since their
+drops add, so the chip grid may drop at most 0.97% between the bumps and the block's straps.
 
-Clocks and resets
------------------
+Clocks
+------
 
-clk (1.0 GHz) and pclk (200 MHz) are asynchronous. Port timing counts from the mean clock arrival at
-the port registers. Input and output budgets are 350 ps on tr_*, 500 ps on the stream ports and
-2.0 ns on apb_*, with 0 ns as the minimum.
+clk (1.0 GHz) and pclk (200 MHz) are asynchronous. Each enters on the west edge and drives the block's
+own tree, and the chip delivers each clock to the pin. The chip's tree should balance against the
+insertion delay from the clock pin to the registers. Sign-off measured the mean arrival at the
+port registers in run r20, in func mode with its own extraction.
 
-rst_n and presetn are asynchronous and must each be held low for at least 20 ns. A core reset cuts any
-packet or round message in progress, so the NoC router's ports to this core and the transcript node's
-links to it must be reset with the core, or flushed by the system, before the next command.
+.. list-table::
+   :header-rows: 1
 
-Transcript node
----------------
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - clk
+     - 385.7 ps
+     - 300.3 ps
+     - 252.7 ps
+   * - pclk
+     - 94.7 ps
+     - 72.2 ps
+     - 60.0 ps
 
-The node ends every challenge sequence with tr_chal_last: on r_k of EQ and PROVE (on w or lambda at
-k = 0), and on an abandon beat that it sends after a round message with inverted parity. The core
-discards challenge beats through that beat after an error. The node adds the cores' partial sums and
-recovers s(1) from the claim, and it computes each core's EQ weight w = eq(r_core, core index).
+The project's clock report on the same layout gives the spread over every register (func mode, mean
+and min to max): clk 385.7 ps (360.1 to 417.2) at SS and 252.7 ps (234.3 to 276.0) at FF, pclk
+94.7 ps (90.4 to 98.7) at SS and 60.0 ps (55.5 to 64.3) at FF.
+
+The models already contain these delays, so the chip times the macro from its clock pins as it would a
+cell.
+
+Port budgets
+------------
+
+Each port budget counts from the mean clock arrival at the block's port registers. The neighbour's own
+part of a path (its clock-to-output, or its setup, plus the wire between the blocks) must fit in what
+the budget leaves of the clock period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget inside the block, input and output
+     - Neighbour
+   * - tr_*
+     - clk
+     - 350 ps
+     - the transcript node, which abuts the notch
+   * - s_axis_*, m_axis_*
+     - clk
+     - 500 ps
+     - the NoC router, across a channel
+   * - apb_*
+     - pclk
+     - 2.0 ns
+     - the APB bridge
+   * - scan_*
+     - clk (chains 0 to 6), pclk (chain 7)
+     - 3.0 ns in shift, at 100 MHz
+     - the tester
+
+The minimum input delay is 0 ns, so hold at the block's inputs needs no delay from the neighbour. In
+the standalone SDCs the budgets are written as numbers from the clock pins: the budget plus the
+reference registers' late arrival for -max and their early arrival for -min on an input, and the budget
+less those arrivals on an output.
+
+Timing models
+-------------
+
+Each model is written in a session with its corner alone, so that the fast model carries the fast
+delays, and from the constraints without driving cell and loads, which the model would otherwise fold
+into every arc. The late model comes from ``write_timing_model``. It gives each output one table against
+its load, taken from the latest path. The early model is a copy in which every clock-to-output table
+holds the earliest arrival of the layout, so that hold at the chip is judged from the path that can
+really come first.
+
+Note that each output pin of the models has a capacitance, which is the port's own wire and pin load
+inside the block. A timer adds it to the outside load before it reads the table, as OpenSTA does. The
+early table is measured on the layout at each table load less that capacitance.
+
+OpenSTA, inside OpenROAD, takes a cell's early and late views from two libraries and reads no per-arc
+minimum flag from Liberty. The two files are therefore read as one cell, the late one for setup and the
+early one for hold::
+
+   read_liberty -max culcairn_scu_ss.lib
+   read_liberty -min culcairn_scu_ss_early.lib
+
+Each file is plain Liberty on its own, so any timer that pairs a minimum library with a maximum one
+reads the same pair. Setup and hold arcs are identical in both files.
+
+The models carry no on-chip-variation derate, as ``write_timing_model`` sets the derates aside while it
+measures. The chip applies its own 5% to the model's clock-to-output arcs like any cell's. Its setup and
+hold arcs are scalar values measured with an input slew of 0 ps. At a 20 ps input slew the layout's setup
+requirement grows by 4 to 7 ps and its hold requirement shrinks by as much, so a slow driver at the chip
+must be allowed for in the chip's margin. Flat timing of a block inside a top read hold 4 to 6 ps worse
+than the block alone on this kit, which the block's hold margin of 4.9 ps covers.
+
+Views check
+-----------
+
+``scripts/check_views.py`` first checks the files against the die and against each other, then runs
+OpenROAD sessions of one corner each on the final layout and the views' SPEF. It fails where any step
+cannot run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Part
+     - What is compared
+     - Limit
+   * - Standalone SDC
+     - Worst setup and hold slack at every port, with the standalone file against the project's SDC in
+       sign-off's setting, for each mode and corner
+     - 1 ps
+   * - Model arcs
+     - Every setup, hold and clock-to-output arc of the late and early models, at outside loads of 2.88,
+       5.76, 11.52 and 23.04 fF (up to twice the 10 fF of the stream ports) and an input slew of 0 ps,
+       against the layout in func mode without derates
+     - 3 ps
+   * - Two instances
+     - The technology LEF, the abstract and one corner's models only: two instances abutted at R0 and MY,
+       supplies joined by global connection, a setup and a hold path from one to the other
+     - every step passes
+
+A late arc fails where it is earlier than the layout's latest path by more than the limit, or a setup arc
+smaller than the layout's requirement. An early arc fails where it is later than the layout's earliest
+path, or a hold arc smaller than the layout's. Each table is read at the outside load plus the pin's own
+capacitance, as a timer reads it. The limit of 3 ps covers the interpolation between table loads.
+
+On run r20's views every class lay within its limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - SS
+     - FF
+   * - Setup and hold arcs
+     - 0.0 ps
+     - 0.0 ps
+   * - Late clock-to-output
+     - 2.0 ps (m_axis_tdata[74], 23 fF)
+     - 2.0 ps (m_axis_tdata[74], 23 fF)
+   * - Early clock-to-output
+     - 0.1 ps (tr_msg_data[5])
+     - 0.1 ps (tr_msg_data[5])
+   * - Standalone SDC, largest slack difference
+     - 0.00 ps
+     - 0.00 ps
+   * - Two instances, m_axis_tdata[0] into s_axis_tdata[0]
+     - +635.9 ps setup, +284.9 ps hold
+     - +828.7 ps setup, +126.0 ps hold
+
+On run r17's layout, where some port buffers stood up to 215 um from their pins, the late arcs were up
+to 54.3 ps optimistic at SS and 64.4 ps at FF. A model with one setup arc made 20 ps too small fails the
+check (tests/own/README.rst).
+
+Resets and links
+----------------
+
+rst_n resets the core and presetn the APB side. Both are asynchronous and must each be held low for at
+least 20 ns. A core reset cuts any packet or round message in progress, so the NoC router's ports to
+this core and the transcript node's links to it must be reset with the core, or flushed by the system,
+before the next command.
+
+The transcript node ends every challenge sequence with tr_chal_last: on r_k of EQ and PROVE (on w or
+lambda at k = 0), and on an abandon beat that it sends after a round message with inverted parity. The
+core discards challenge beats through that beat after an error. The node adds the cores' partial sums
+and recovers s(1) from the claim, and it computes each core's EQ weight w = eq(r_core, core index).
 
 Scan
 ----
@@ -89,3 +268,11 @@ Scan
 Eight chains, scan_in[i] to scan_out[i]: chains 0 to 6 on clk and chain 7 on pclk. SDFH flip-flops
 have only QN, so each chain inverts once per flip-flop. scan_en and scan_mode are held at 0 in
 functional use; in shift both are 1 and both clocks run at 100 MHz.
+
+Estimates
+---------
+
+The SRAMs inside the macro have an abstract model with a typical view only. Every timing figure that
+passes through them carries a 10% derate at every corner, and the power and IR-drop figures add 5 mW for
+each SRAM to its abstract model. Those figures are estimates until the SRAMs have characterized views
+at SS and FF.

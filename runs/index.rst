@@ -187,17 +187,6 @@ One row per run that decided something. Figures at SS unless noted; slacks in ps
      - 0 (router), deck passed
      - 90,051 placed
      - r17_eco_scan_inputs.rst
-   * - r19
-     - 384813f (ci2), 13d62d8 (ci3)
-     - make ci in fresh clones: function checks beside the flow through global placement, the outline
-       computed once per make call; 15 min 21 s (28 min 0 s before)
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
-     - r19_ci_time.rst
    * - r18
      - 384813f from a clean checkout, sign-off at d12c1ed
      - port buffers at their pins; make signoff: SIGNOFF FAIL (setup on two endpoints after the ECO
@@ -209,3 +198,25 @@ One row per run that decided something. Figures at SS unless noted; slacks in ps
      - 0 (router), deck passed
      - 89,008 placed
      - r18_port_buffers.rst
+   * - r19
+     - 384813f (ci2), 13d62d8 (ci3)
+     - make ci in fresh clones: function checks beside the flow through global placement, the outline
+       computed once per make call; 15 min 21 s (28 min 0 s before)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r19_ci_time.rst
+   * - r20
+     - 208f4c8 (ECO) on r18's routed database
+     - the ECO with wide nets held; make -o flow-final signoff: SIGNOFF FAIL (one corner-spacing miss
+       on M2 beside a held wide net), 27 groups passed
+     - +15.0 (sign-off)
+     - 0
+     - +4.9
+     - 0
+     - 1 rule miss (routing check), deck passed
+     - 89,008 placed
+     - r20_release_candidate.rst

@@ -1,22 +1,23 @@
 name,figure,value
 culcairn_scu,bench_build_cycles,2351
+culcairn_scu,bench_eq_cycles,1721
 culcairn_scu,bench_fold_latency,13
 culcairn_scu,bench_lanes,1
 culcairn_scu,bench_layer_cycles,12761
-culcairn_scu,bench_layer_end_ns,18371.5
-culcairn_scu,bench_layer_start_ns,5611.2
+culcairn_scu,bench_layer_end_ns,18581.5
+culcairn_scu,bench_layer_start_ns,5821.2
 culcairn_scu,build_cycles_two_lanes,1175.5
-culcairn_scu,cell_area_um2,12697.8
+culcairn_scu,cell_area_um2,12629.2
 culcairn_scu,core_area_um2,60529.2
 culcairn_scu,die_area_um2,61618.6
 culcairn_scu,excepted_endpoints,1841
 culcairn_scu,exceptions,10
-culcairn_scu,hold_slack_ns,0.004995
+culcairn_scu,hold_slack_ns,0.004923
 culcairn_scu,layer_cycles_two_lanes,6380.5
 culcairn_scu,max_delays_ns,1
 culcairn_scu,period_ns,1
-culcairn_scu,power_mw,106.905
-culcairn_scu,setup_slack_ns,0.008797
-culcairn_scu,synth_cells,84876
+culcairn_scu,power_mw,106.553
+culcairn_scu,setup_slack_ns,0.015018
+culcairn_scu,synth_cells,85386
 culcairn_scu,timed_endpoints,51358
-culcairn_scu,wire_length_um,699892
+culcairn_scu,wire_length_um,705240
