@@ -120,6 +120,10 @@ detailed router once more on the ECO's database, where the held wires are ROUTED
 (``detailed_route`` with M2 to M7, 4 threads, 19 minutes): it reported 0 violations from its first
 pass, so it does not see this miss, and its result was not given to sign-off. The remaining ways are to
 destroy and route the two nets again, or to keep a wide net's wire only where no changed net is routed
-next to it. Neither has run yet. ``signoff run --release`` was not run, since an item is open. The run is not one ``make
+next to it. We then tried the first by hand on the ECO's database: both nets' wires destroyed, routed
+again by incremental global routing and ``detailed_route`` (4 threads, 39 minutes; the router began
+at 41 violations and ended at 0). Sign-off's routing check alone on that database (``signoff run
+--only routing -D variant=fix``) passed, 6 of 6 items. It is not yet a scripted stage of the flow,
+and the other groups, the own checks and the views were not run on it. ``signoff run --release`` was not run, since an item is open. The run is not one ``make
 signoff`` from a clean checkout: the stages up to routing are run r18's, and the ECO and checks ran in
 a second clone.
