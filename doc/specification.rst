@@ -581,6 +581,16 @@ setup slack gained less than 1 ps over the round before, or after SCU_ECO_ROUNDS
 flow/Makefile.inc, for the run time). It keeps the clean round, or else the round with the best setup
 slack. Each round's figures are in the eco variant's 5_4_eco_rounds.tcl and logs.
 
+After the rounds, a reroute stage (flow/scripts/eco_reroute.tcl) removes the wires of the nets listed in
+flow/eco_reroute.txt and routes them again together on the kept round, leaving cells, fill and every
+other wire as they are. Each line of the list holds the nets of one routing-rule miss that the sign-off
+command's routing check reported on an earlier run of the same flow, named in its comment. Run r20's
+ECO left one such miss, a corner spacing on M2 between a rerouted net and the held 34-pin net beside
+it, which the router's own check did not report, neither in the round nor in a second pass over the
+routed database. Routing the two nets again cleared it: sign-off's routing check alone passed on the
+result. A listed net that the database does not hold is printed and left out; the flow is deterministic
+at a fixed thread count, so a run of the same commit with NUM_CORES=6 holds the same nets.
+
 Clock tree
 ----------
 
