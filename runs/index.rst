@@ -220,3 +220,13 @@ One row per run that decided something. Figures at SS unless noted; slacks in ps
      - 1 rule miss (routing check), deck passed
      - 89,008 placed
      - r20_release_candidate.rst
+   * - r21
+     - 5510955 (reroute stage) on r20's database
+     - make flow-eco-finish (two listed nets routed again), full sign-off run: SIGNOFF PASS, 29 groups
+     - +15.0 (sign-off)
+     - 0
+     - +4.9
+     - 0
+     - clean (routing and drc groups passed)
+     - 89,008 placed
+     - r21_reroute_stage.rst
