@@ -76,9 +76,9 @@ outline, apart from the tracks in front of the pins.
      - tr_chal_*
      - M4
 
-Every port has a buffer beside its pin (at most 2.7 um from an output pin and 5.6 um from an input pin um away in run r20), so an output's
-clock-to-output in the model covers the whole path inside the macro, and the chip sees only the
-buffer's own pin at each input.
+Every port has a buffer beside its pin (in run r20 at most 2.7 um from an output pin and 5.6 um from
+an input pin), so an output's clock-to-output in the model covers the whole path inside the macro, and
+the chip sees only the buffer's own pin at each input.
 
 Power
 -----
