@@ -8,7 +8,7 @@ CONFIG := signoff/culcairn_scu.toml
 include flow/Makefile.inc
 
 .PHONY: all test ci ci-function ci-layout picture model vectors bench mutants coverage synth floorplan place route final \
-        early check-floorplan own views signoff clean
+        early check-floorplan own views pin-access signoff clean
 
 all: final
 
@@ -104,6 +104,12 @@ views:
 	done
 	rm -f $(VIEWS)/culcairn_scu.sdc
 	python3 scripts/check_views.py $(VIEWS) --database $(FINAL_ODB) --work build/views_check --threads 4
+	$(MAKE) --no-print-directory pin-access
+
+# a chip-level route of an R0 and MY pair against the abstract, every signal pin to a buffer in front of it
+pin-access:
+	PIN_ACCESS_LEF=$(VIEWS)/culcairn_scu.lef PIN_ACCESS_WORK=build/pin_access \
+	  openroad -no_init -no_splash -threads 2 -exit scripts/check_pin_access.tcl
 
 # floorplan picture of the final layout for the README, cells coloured by unit
 PICTURE := build/floorplan.png

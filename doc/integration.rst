@@ -44,18 +44,32 @@ out, and OpenROAD then drops every obstruction read after it, so OVERLAP comes l
 technology LEF that defines OVERLAP reads both rectangles of the L, and the views check creates the
 layer before it reads the abstract.
 
-The macro may be placed at R0 and MY. Mirrored about the y axis and abutted against the east edge of an
-R0 copy, the two notches form one opening above the shared edge, in which the transcript nodes can sit,
-and both copies keep their stream ports on the south edge. The views check places exactly that pair.
-MX and R180 put the stream ports on the north edge, and they are not checked. Rotations by 90 degrees
-are not allowed, because they would turn the pins' routing layers across their preferred direction.
+The macro may be placed at R0 and MY (LEF SYMMETRY Y). Mirrored about the y axis and set against the
+east edge of an R0 copy, the two notches form one opening above the shared edge, in which the transcript
+nodes can sit, and both copies keep their stream ports on the south edge. MX and R180 put the stream
+ports on the north edge, and they are not checked. Rotations by 90 degrees are not allowed, because
+they would turn the pins' routing layers across their preferred direction.
+
+Each copy's lower-left corner must lie on the 0.048 um grid, so that its M5 pins fall on the chip's M5
+tracks. The macro is 303.48 um wide, which is 6,322.5 M5 pitches, so two abutted copies cannot both be
+on that grid: the MY copy stands 0.024 um (or an odd multiple of 0.024 um) east of the R0 copy's east
+edge. Abutted, every one of the MY copy's 649 M5 pins is half a pitch off the tracks, and the router
+finds no access point to them.
 
 The pins stand on the following edges. Each is 0.2 um long, lies on a routing track and touches the
-die edge, so the chip router can reach it from outside the outline on its own layer (not yet tried
-with a routed top). Signals inside the
+die edge, so the chip router can reach it from outside the outline on its own layer. Signals inside the
 macro use M1 to M7, and the abstract blocks M1 to M9 over the whole L, so the chip must route around
 the macro, not over it. The outer 1.08 um of the die hold no cells; a chip cell or wire may abut the
 outline, apart from the tracks in front of the pins.
+
+The pin access check (scripts/check_pin_access.tcl, run by ``make views``) routes such a pair in a
+test top, R0 and MY 0.024 um apart, with a buffer 2.16 um in front of each of the 1,768 signal pins,
+on M2 to M7. On run r20's abstract every pin was reached with no detailed-route violation in 3.9
+minutes. Supply pins, antennas and a merged layout check of the top were not part of it. The global
+router reported 172 overflows there, all at the R0 copy's tr_chal pins on the notch's vertical edge,
+because a boundary of its 0.57 um routing cells fell exactly on that edge and the pins' cells lay wholly
+inside the macro. The check therefore runs global route with -allow_congestion and lets the detailed
+router judge. A chip flow can meet the same stop (GRT-0116) where its cell grid falls the same way.
 
 .. list-table::
    :header-rows: 1
@@ -212,8 +226,9 @@ cannot run.
        against the layout in func mode without derates
      - 3 ps
    * - Two instances
-     - The technology LEF, the abstract and one corner's models only: two instances abutted at R0 and MY,
-       supplies joined by global connection, a setup and a hold path from one to the other
+     - The technology LEF, the abstract and one corner's models only: two instances at R0 and MY, abutted
+       (the 0.024 um that pin access needs changes no timing), supplies joined by global connection, a
+       setup and a hold path from one to the other
      - every step passes
 
 A late arc fails where it is earlier than the layout's latest path by more than the limit, or a setup arc
