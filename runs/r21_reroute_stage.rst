@@ -36,6 +36,9 @@ Setup at SS +15.0 ps and hold +4.9 ps (15.006 and 4.914 ps, against r20's 15.018
 record group passed 24 of 24 against runs/signoff.csv of r20. Power (106.55 mW) and wire length
 (705,240 um) read as in r20.
 
-This is not a release run: r21's database was not built from a clean checkout of one commit, but from
+``signoff run signoff/culcairn_scu.toml --release -j 6`` on the same database then ended ``SIGNOFF
+PASS culcairn_scu: 29 passed`` with the same groups passed and not applicable.
+
+This is not the release run: r21's database was not built from a clean checkout of one commit, but from
 r18's routed base (commit 384813f), the ECO of 208f4c8 and the reroute of 5510955. The inputs of the
 stages before the ECO are the same in those commits.
