@@ -3,8 +3,8 @@ Integration notes
 
 Culcairn-SCU is delivered as a hard macro for the core array of the proving accelerator, and these notes
 tell the integration team how to place it unchanged. Ports, registers and link rules are in the
-interface document, and the design is in the specification. Figures come from run r20 at commit
-208f4c8.
+interface document, and the design is in the specification. Figures come from run r22, the release
+1.0 run (runs/release_1_0.rst).
 
 Views
 -----
@@ -64,7 +64,7 @@ outline, apart from the tracks in front of the pins.
 
 The pin access check (scripts/check_pin_access.tcl, run by ``make views``) routes such a pair in a
 test top, R0 and MY 0.024 um apart, with a buffer 2.16 um in front of each of the 1,768 signal pins,
-on M2 to M7. On run r20's abstract every pin was reached with no detailed-route violation in 3.9
+on M2 to M7. On run r22's abstract every pin was reached with no detailed-route violation in 4.0
 minutes. Supply pins, antennas and a merged layout check of the top were not part of it. The global
 router reported 172 overflows there, all at the R0 copy's tr_chal pins on the notch's vertical edge,
 because a boundary of its 0.57 um routing cells fell exactly on that edge and the pins' cells lay wholly
@@ -90,7 +90,7 @@ router judge. A chip flow can meet the same stop (GRT-0116) where its cell grid 
      - tr_chal_*
      - M4
 
-Every port has a buffer beside its pin (in run r20 at most 2.7 um from an output pin and 5.6 um from
+Every port has a buffer beside its pin (in run r22 at most 2.7 um from an output pin and 5.6 um from
 an input pin), so an output's clock-to-output in the model covers the whole path inside the macro, and
 the chip sees only the buffer's own pin at each input.
 
@@ -99,7 +99,7 @@ Power
 
 VDD and VSS are vertical M9 straps 1.6 um wide at a 21.6 um pitch, which are the block's power pins,
 and the chip grid must connect to every one of them. The static IR drop inside the block was
-2.03% of VDD on the worst rail in run r20, measured from the M9 straps with the PROVE workload's
+2.03% of VDD on the worst rail in run r22, measured from the M9 straps with the PROVE workload's
 power at SS (106.6 mW, of which the SRAMs' part rests on their abstract model and is an estimate). The
 specification's limit of 3% per rail covers the block and the chip grid above it together, since their
 drops add, so the chip grid may drop at most 0.97% between the bumps and the block's straps.
@@ -110,7 +110,7 @@ Clocks
 clk (1.0 GHz) and pclk (200 MHz) are asynchronous. Each enters on the west edge and drives the block's
 own tree, and the chip delivers each clock to the pin. The chip's tree should balance against the
 insertion delay from the clock pin to the registers. Sign-off measured the mean arrival at the
-port registers in run r20, in func mode with its own extraction.
+port registers in run r22, in func mode with its own extraction.
 
 .. list-table::
    :header-rows: 1
@@ -129,7 +129,7 @@ port registers in run r20, in func mode with its own extraction.
      - 60.0 ps
 
 The project's clock report on the same layout gives the spread over every register (func mode, mean
-and min to max): clk 385.7 ps (360.1 to 417.2) at SS and 252.7 ps (234.3 to 276.0) at FF, pclk
+and min to max): clk 385.7 ps (360.0 to 417.2) at SS and 252.7 ps (234.3 to 276.0) at FF, pclk
 94.7 ps (90.4 to 98.7) at SS and 60.0 ps (55.5 to 64.3) at FF.
 
 The models already contain these delays, so the chip times the macro from its clock pins as it would a
@@ -236,7 +236,7 @@ smaller than the layout's requirement. An early arc fails where it is later than
 path, or a hold arc smaller than the layout's. Each table is read at the outside load plus the pin's own
 capacitance, as a timer reads it. The limit of 3 ps covers the interpolation between table loads.
 
-On run r20's views every class lay within its limit.
+On run r22's views every class lay within its limit.
 
 .. list-table::
    :header-rows: 1

@@ -230,3 +230,14 @@ One row per run that decided something. Figures at SS unless noted; slacks in ps
      - clean (routing and drc groups passed)
      - 89,008 placed
      - r21_reroute_stage.rst
+   * - r22
+     - 5510955 from a clean checkout (views at 09bba96)
+     - release 1.0: make signoff, SIGNOFF PASS (28 groups), signoff run --release PASS (29), own checks,
+       views and pin access passed
+     - +15.0 (sign-off)
+     - 0
+     - +4.9
+     - 0
+     - clean (routing and drc groups passed)
+     - 89,008 placed
+     - release_1_0.rst

@@ -12,12 +12,12 @@ culcairn_scu,core_area_um2,60529.2
 culcairn_scu,die_area_um2,61618.6
 culcairn_scu,excepted_endpoints,1841
 culcairn_scu,exceptions,10
-culcairn_scu,hold_slack_ns,0.004923
+culcairn_scu,hold_slack_ns,0.004914
 culcairn_scu,layer_cycles_two_lanes,6380.5
 culcairn_scu,max_delays_ns,1
 culcairn_scu,period_ns,1
 culcairn_scu,power_mw,106.553
-culcairn_scu,setup_slack_ns,0.015018
+culcairn_scu,setup_slack_ns,0.015006
 culcairn_scu,synth_cells,85386
 culcairn_scu,timed_endpoints,51358
-culcairn_scu,wire_length_um,705240
+culcairn_scu,wire_length_um,705239
