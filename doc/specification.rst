@@ -323,7 +323,10 @@ through a reset. The lane's clock runs only in reset and while the lane issues o
 some pass, so it is stopped while the core is idle and during LOAD and DRAIN. The five handshake
 outputs (s_axis_tready, m_axis_tvalid, tr_msg_valid, tr_chal_ready, apb_ready) are ANDed with the
 inverse of the internal reset, which is a register, so that they change only after a clock edge and
-can be timed to the ports. While a domain is in reset, every ready and valid behind it is low and no
+can be timed to the ports. The two stream outputs take the synchronizer's second stage itself
+(``released``) rather than the internal reset: the same value in func, without the scan-mode bypass and
+the reset's buffer tree in front of the port, which cost those two outputs 28 ps of setup in the flat
+timing of run r23. In scan mode they follow that register, which the scan chain controls. While a domain is in reset, every ready and valid behind it is low and no
 transfer completes.
 
 Each domain's reset is also synchronized into the other domain, where it clears that side of the

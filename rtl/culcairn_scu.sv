@@ -51,6 +51,7 @@ module culcairn_scu
 
   // resets
   logic core_reset;
+  logic core_released;
   logic core_reset_apb;
   logic apb_reset;
   logic apb_reset_core;
@@ -240,28 +241,32 @@ module culcairn_scu
     .clk        (clk),
     .reset_n_in (rst_n),
     .scan_mode  (scan_mode),
-    .reset      (core_reset)
+    .reset      (core_reset),
+    .released   (core_released)
   );
 
   scu_reset_sync u_reset_sync_core_apb (
     .clk        (pclk),
     .reset_n_in (rst_n),
     .scan_mode  (scan_mode),
-    .reset      (core_reset_apb)
+    .reset      (core_reset_apb),
+    .released   ()
   );
 
   scu_reset_sync u_reset_sync_apb (
     .clk        (pclk),
     .reset_n_in (presetn),
     .scan_mode  (scan_mode),
-    .reset      (apb_reset)
+    .reset      (apb_reset),
+    .released   ()
   );
 
   scu_reset_sync u_reset_sync_apb_core (
     .clk        (clk),
     .reset_n_in (presetn),
     .scan_mode  (scan_mode),
-    .reset      (apb_reset_core)
+    .reset      (apb_reset_core),
+    .released   ()
   );
 
   // APB side
@@ -427,6 +432,7 @@ module culcairn_scu
   scu_loader u_loader (
     .clk              (clk),
     .reset            (core_reset),
+    .released         (core_released),
     .test_enable      (scan_en),
     .s_axis_tdata     (s_axis_tdata),
     .s_axis_tvalid    (s_axis_tvalid),
@@ -445,6 +451,7 @@ module culcairn_scu
   scu_drainer u_drainer (
     .clk              (clk),
     .reset            (core_reset),
+    .released         (core_released),
     .test_enable      (scan_en),
     .packet_start     (packet_start),
     .packet_beats     (packet_beats),

@@ -8,6 +8,7 @@ module scu_drainer
 (
   input  logic                    clk,
   input  logic                    reset,
+  input  logic                    released,    // reset synchronizer's second stage, for the port gate
   input  logic                    test_enable,
 
   // engine
@@ -196,7 +197,7 @@ module scu_drainer
     end
   end
 
-  assign m_axis_tvalid = out_valid & !reset;
+  assign m_axis_tvalid = out_valid & released;
 
   always @(posedge clk) begin
     if (!reset) begin

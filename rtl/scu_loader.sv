@@ -8,6 +8,7 @@ module scu_loader
 (
   input  logic                    clk,
   input  logic                    reset,
+  input  logic                    released,    // reset synchronizer's second stage, for the port gate
   input  logic                    test_enable,
 
   // input stream
@@ -57,7 +58,7 @@ module scu_loader
     ready_presented <= s_axis_tready;
   end
 
-  assign s_axis_tready = ready & !reset;
+  assign s_axis_tready = ready & released;
   assign push = port_valid & ready_presented;
 
   // beat check
