@@ -106,9 +106,10 @@ if {$flow} {
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 # In scan mode the ports drive the internal resets directly, through the bypass of scu_reset_sync, and so
-# the gates of the five handshake outputs. The tester holds the resets while it shifts, and a 1000 ps bound
-# under a 3000 ps output delay cannot be met, so these paths carry no setup check.
-set_false_path -setup -from [get_ports {rst_n presetn}] -to [get_ports {s_axis_tready m_axis_tvalid tr_msg_valid tr_chal_ready apb_ready}]
+# the gates of three handshake outputs (the two stream outputs take the synchronizer's second stage, which
+# has no bypass). The tester holds the resets while it shifts, and a 1000 ps bound under a 3000 ps output
+# delay cannot be met, so these paths carry no setup check.
+set_false_path -setup -from [get_ports {rst_n presetn}] -to [get_ports {tr_msg_valid tr_chal_ready apb_ready}]
 
 # Crossings between clk and pclk
 # The clocks are asynchronous, so each crossing is bounded to one core cycle from the launching register and
