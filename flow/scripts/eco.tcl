@@ -32,6 +32,22 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Hold at the core clock's outputs, for a top
+# Timed flat in a test top (make flat-timing), each output of the core clock read 34.5 to 34.8 ps less
+# hold at FF than the block alone in run r26, and 31.8 to 32.8 ps less in run r23 (37 to 39 ps with a
+# chip branch as wide as the block's tree), because the block alone times an output delay against its
+# reference register on the data path's own early side and charges no clock spread between the launching
+# register and the chip's. In r26 that left tr_msg_data[95] at -6.6 ps flat with +27.9 ps alone. The
+# hold step therefore asks SCU_ECO_OUTPUT_HOLD ps more hold at those outputs than the SDC's zero minimum
+# budget, on top of the repair's own margin. The setup step keeps the SDC as it is and writes the
+# constraints that later stages read (6_1_fill.sdc), so sign-off and the views keep the budgets.
+if {$step eq "hold"} {
+  set core_outputs [get_ports {s_axis_tready m_axis_tdata* m_axis_tvalid m_axis_tlast tr_msg_data* tr_msg_valid
+    tr_msg_last tr_chal_ready}]
+  set_output_delay {*}[at_mean_arrival clk] -min [expr {-$::env(SCU_ECO_OUTPUT_HOLD)}] $core_outputs
+  puts "ECO hold at [llength $core_outputs] core clock outputs: $::env(SCU_ECO_OUTPUT_HOLD) ps over the SDC"
+}
+
 # Parasitics
 # Nets that the repair makes or changes lose their annotation and are estimated from placement, so the
 # estimate is set up ahead of the SPEF, which then annotates every net that kept its wire.
