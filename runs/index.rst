@@ -262,3 +262,15 @@ One row per run that decided something. Figures at SS unless noted; slacks in ps
      - 
      - 88,218 (ECO start)
      - r24_fixes_of_r23.rst
+   * - r26
+     - e35523c from a clean checkout
+     - release candidate of 1.1: make signoff, SIGNOFF PASS (28 groups), signoff run --release PASS
+       (29), rtl group 6 of 6 runs; own checks, views and pin access passed but flat timing (23 outputs
+       at FF, worst -6.6 ps hold flat)
+     - +23.4 (sign-off)
+     - 0
+     - +5.2
+     - 0
+     - clean (routing and drc groups passed)
+     - 89,235 placed
+     - r26_release_candidate.rst
