@@ -26,14 +26,34 @@ if {$routing_status ne "fail"} {
 }
 
 # Failed items
-# Each must be a rule miss, rules/RULE/LAYER, with its count of misses in the violations file. An open or
-# a short from sign-off's own trace is not repaired here.
+# Each must be a rule miss, rules/RULE/LAYER, with its count of misses in the violations file, or a short
+# of sign-off's own trace whose two nets the violations file also lists under a Short rule, so that
+# routing those nets again repairs it. In run r27 the trace found one short, between a clock wire that
+# the ECO held and a net of its hold step, which the rule check listed as Short and Cut Short misses of
+# the same two nets. An open, or a short that no Short miss names, is not repaired here.
 set violations_file [file join $report_dir routing violations.txt]
 set expected {}
+set shorts {}
 foreach item [dict get $report checks routing items] {
   set name [dict get $item name]
   set text [dict get $item text]
   if {[dict get $item status] eq "pass"} {
+    continue
+  }
+  if {$name eq "shorts"} {
+    if {![regexp {^(\d+) shorts?: (.+?)(?: and (\d+) more)?$} $text -> short_count listed more]} {
+      error "eco_reroute: routing item 'shorts' does not parse: $text"
+    }
+    foreach entry [split [string map {", " "\n"} $listed] "\n"] {
+      if {![regexp {^(\S+) to (\S+) on (\S+) at (-?[\d.]+) (-?[\d.]+) um$} $entry -> net_a net_b layer x y]} {
+        error "eco_reroute: short '$entry' in routing item 'shorts' does not parse: $text"
+      }
+      lappend shorts [list $net_a $net_b $layer $x $y]
+    }
+    set unnamed [expr {$more eq "" ? 0 : $more}]
+    if {[llength $shorts] + $unnamed != $short_count} {
+      error "eco_reroute: routing item 'shorts' counts $short_count and names [llength $shorts] plus $unnamed: $text"
+    }
     continue
   }
   if {![regexp {^rules/([^/]+)/([^/]+)$} $name -> rule layer]} {
@@ -69,6 +89,25 @@ while {[gets $stream line] >= 0} {
 close $stream
 if {[lsort -stride 2 $found] ne [lsort -stride 2 $expected]} {
   error "eco_reroute: $violations_file holds misses $found, the report counts $expected"
+}
+
+# Every short that the trace names must be a Short miss of the same two nets, and a trace that names only
+# some of its shorts needs Short misses at all
+set short_misses {}
+foreach miss $misses {
+  if {[string match "*Short" [dict get $miss rule]]} {
+    lappend short_misses [lsort [dict get $miss sources]]
+  }
+}
+foreach short $shorts {
+  lassign $short net_a net_b layer x y
+  if {[lsearch -exact $short_misses [lsort [list $net_a $net_b]]] < 0} {
+    error "eco_reroute: the short of $net_a to $net_b on $layer at $x $y um is no Short miss in $violations_file"
+  }
+  puts "ECO reroute: short of $net_a to $net_b on $layer at $x $y um, listed as a Short miss"
+}
+if {[info exists unnamed] && $unnamed > 0 && [llength $short_misses] == 0} {
+  error "eco_reroute: the trace counts shorts that it does not name, and $violations_file lists no Short miss"
 }
 
 # Database
