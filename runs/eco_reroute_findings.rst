@@ -161,3 +161,40 @@ both rows of the table above, with a copy of the Makefile at four threads. Not r
 whole ``make signoff`` at six threads, the full sign-off, the own checks and the views on any of these
 databases, and the second routing pass inside an ECO round. r23 had no routing miss, so the stage has
 not yet met a real one, and r20's miss itself could not be examined.
+
+Inside whole runs (r26 and r27)
+-------------------------------
+
+Run r26 (``make signoff`` from a clean checkout of e35523c) is the first whole run with the stage. The
+kept round passed the first routing check (6 of 6, 335 s), so no net was routed again, and sign-off's
+own routing group passed on the final database.
+
+Run r27 repeated the ECO on r26's routed database with the ECO hold step's 40 ps at the core clock's
+outputs (commit 3e5b807). The ECO's detailed route ended with 0 violations, and the stage's first check
+failed 4 of 9 items on one spot at (168.165, 98.325) um, between the clock leaf net
+clknet_leaf_7_u_round_sum/sum_clock, whose wire the round held, and u_round_sum/net19944, a net of the
+hold step: Short on M2 (2) and M3 (1), Cut Short on V2 (1), Lef58EolKeepOut on M3 (3), and sign-off's
+own trace counted it as 1 short. The stage stopped there, as written, since a short of the trace was
+not a rule miss (``eco_reroute: routing item 'shorts' failed and is not a rule miss``). Why the router
+left the short was not examined.
+
+Commit ea66b80 lets the stage take a failed ``shorts`` item when every short it names is a Short or
+Cut Short miss of the same two nets in the violations file; the stage then routes those nets again with
+the rule misses. The item's text must parse (``N shorts: A to B on LAYER at X Y um``, entries joined by
+commas, an optional ``and N more``), and the count must equal the named entries plus the unnamed ones.
+On r27's kept round the stage found the short listed, routed u_round_sum/net19944 again (2 pins, 808 s
+with the router's pin access; the clock net was not among the nets routed again), and the second check
+passed 6 of 6 (292 s).
+
+``tests/own/eco_reroute/short_unlisted`` is r27's report with the trace's short moved to a net that no
+Short miss names. On it the script stops before it reads a database::
+
+   SCU_REROUTE_REPORT=tests/own/eco_reroute/short_unlisted \
+       openroad -no_init -no_splash -exit flow/scripts/eco_reroute.tcl
+   Error: eco_reroute.tcl, 108 eco_reroute: the short of clknet_leaf_7_u_round_sum/sum_clock to
+   u_round_sum/net20000 on M2 at 168.165 98.325 um is no Short miss in
+   tests/own/eco_reroute/short_unlisted/routing/violations.txt
+
+On r27's own report, run the same way with no database, it printed ``ECO reroute: short of
+clknet_leaf_7_u_round_sum/sum_clock to u_round_sum/net19944 on M2 at 168.165 98.325 um, listed as a
+Short miss`` and went on to the database.
