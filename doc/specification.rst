@@ -665,7 +665,16 @@ checks it. The nets of each routing-rule miss in its report are removed and rout
 that database (flow/scripts/eco_reroute.tcl), leaving cells, fill and every other wire as they are, and
 the database is written and checked again, at most three times (SCU_REROUTE_PASSES) before the stage
 fails. The stage reads only the sign-off command's report and stops on a line that it cannot parse, a
-miss that names no routed signal net, or a failure other than a rule miss.
+miss that names no routed signal net, or a failure other than a rule miss. A short of sign-off's own
+trace is taken only when the violations file lists the same two nets as a Short miss, which the stage
+then routes again with the rest (run r27: a held clock wire shorted to a net of the hold step).
+
+The hold step asks 40 ps more hold at the core clock's outputs than the SDC's zero minimum budget
+(SCU_ECO_OUTPUT_HOLD). Timed flat in a test top, every such output lost 32 to 35 ps of hold at FF
+against the block alone (runs r23 and r26), since the block alone charges an output no clock spread
+between its launching register and the chip's, and with a chip branch as wide as the block's tree the
+loss was 37 to 39 ps. Only the hold step's session sets it: the setup step writes the constraints that
+sign-off and the views read, so the port budgets stay as they are.
 
 The detailed router cannot see such a miss. The kit's M2 has a corner spacing rule (LEF58_CORNERSPACING,
 0.02 um between convex corners of different nets), and neighbouring M2 tracks are only 0.018 um apart,
