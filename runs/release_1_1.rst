@@ -1,0 +1,147 @@
+Release 1.1 candidate (run r27)
+===============================
+
+Run r27 is the release candidate of 1.1. It is not one plain ``make signoff`` from a clean checkout:
+it reuses the routed base of run r26 (``make signoff`` from a clean checkout of commit e35523c) and runs
+the ECO and every later stage with the scripts of the release commits, as follows.
+
+1. A fresh clone of commit 3e5b807, whose every tracked file was dated 12:00 so that the flow's own
+   make would take r26's results as current, got a copy of r26's build/flow (timestamps kept). Between
+   e35523c and 3e5b807 only flow/scripts/eco.tcl, flow/Makefile.inc and documents changed, and no base
+   stage reads those files. ``make signoff`` began at 16:26. The flow's make found synthesis,
+   placement, the tree and routing up to date; it merged the base GDS again and ran the base reports.
+   The ECO's round 0 read exactly r26's figures (setup -8.631317917134862 ps at the slow corner, 13 pins
+   over the slew limit, 89,181 cells), so the ECO started from the same database.
+2. The ECO ran one round and kept it as clean. The reroute stage's first routing check then failed on a
+   short that the stage did not accept, and ``make signoff`` stopped at 17:16
+   (runs/eco_reroute_findings.rst, Inside whole runs).
+3. The clone was brought to commit ea66b80, which changes only flow/scripts/eco_reroute.tcl and adds a
+   failing case. The commands of the ``signoff`` target then ran one after another from the kept round:
+   ``make flow-eco-finish``, ``signoff run signoff/culcairn_scu.toml -j 8 --record``, ``make -k -j 2
+   --output-sync=target own views`` and ``make picture``.
+
+Later commits change documents and run records only. Run r28, a plain ``make signoff`` from a clean
+checkout of ea66b80, was started at 17:18 to show that the same result comes from scratch; its state is
+under Run r28 below.
+
+Times
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Start
+     - Minutes
+   * - Base GDS merge and reports on r26's routed base
+     - 16:26
+     - 6
+   * - ECO round 1 (setup step 152 s, hold step 1,174 s), kept as clean
+     - 16:32
+     - 22
+   * - Final database, first routing check (failed, the stage stopped)
+     - 16:54
+     - 22
+   * - flow-eco-finish again: routing check (failed), one net routed again (808 s), routing check
+       (passed), GDS, final report
+     - 17:17
+     - 35
+   * - Sign-off run (8 cores)
+     - 17:52
+     - 20
+   * - Own checks and views beside each other, then the picture
+     - 18:12
+     - OWN_MINUTES
+
+ECO
+---
+
+::
+
+   ECO round 0 at the slow corner: setup_wns -8.63 ... hold_wns -8.87 ... slew 13 ... cells 89181
+   ECO hold at 390 core clock outputs: 40 ps over the SDC
+   ECO round 1 at the fast corner: setup_wns 160.71 ... hold_wns 2.93 ... slew 0 ... cells 89331
+   ECO round 1 at the slow corner: setup_wns 24.42 ... hold_wns 24.22 ... slew 0 ... cells 89331
+   ECO stops after round 1 (clean), keeps round 1
+
+The hold step found 131 endpoints below their targets and inserted 137 hold buffers (r26: 46 and 50); the round changed
+220 cells (61 Vt swaps), against 133 cells in r26's round. Its fast-corner hold figure of +2.93 ps
+already includes the 40 ps at the outputs.
+
+Sign-off
+--------
+
+``SIGNOFF PASS culcairn_scu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
+record`` (runs/release_1_1/signoff_lines.txt); ``--record`` wrote runs/signoff.csv. RELEASE_LINE
+
+RTL_LINE
+
+Own checks and views
+--------------------
+
+OWN_TEXT
+
+1.0 against 1.1
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Figure
+     - 1.0 (run r22, layout of 5510955)
+     - 1.1 (run r27)
+   * - Outline
+     - 303.48 x 203.04 um, 61,618.6 um2; pins at 0.012 um off the M5 tracks, so an MY copy needs a
+       0.024 um gap
+     - 302.40 x 203.04 um, 61,399.3 um2, on the chip's grid (specification, Floorplan); R0|R0, R0|MY and
+       MX above R0 abut with no gap
+   * - Utilization of the L core
+     - 55.7% (floorplan check on the final layout), 56.0% (own report)
+     - 53.0% at the floorplan; UTIL_TEXT
+   * - Setup at SS, before and after the ECO
+     - -10.5 ps, +15.0 ps
+     - -8.6 ps, +24.6 ps
+   * - Hold, before and after the ECO
+     - +2.1 ps (flow, FF), +4.9 ps (sign-off, FF)
+     - -8.2 ps (flow, slow corner: scan_in[0] into its chain, buffered by the ECO), +5.2 ps (sign-off,
+       FF)
+   * - Placed cells (sign-off), after synthesis
+     - 89,008, 85,386
+     - 89,322, 85,595
+   * - Power, PROVE workload at SS
+     - 106.6 mW (SRAMs 70.4 mW), estimate
+     - 106.6 mW (SRAMs 70.4 mW), estimate
+   * - Static IR drop, worst rail
+     - 2.03%
+     - 2.32% (VSS)
+   * - Port-register skew, clk (SS)
+     - 21.7 ps
+     - 37.8 ps
+   * - View arcs
+     - setup and hold scalars at 0 ps input slew; clock-to-output over 7 loads up to 23 fF; late arcs
+       within 2.0 ps of the layout
+     - setup and hold tables over 7 data and 7 clock slews (5 to 320 ps), clock-to-output over 7
+       clock slews and 7 loads (1.44 to 92.16 fF); VIEWS_TEXT
+   * - Flat timing of the ports in a test top
+     - not run
+     - FLAT_TEXT
+
+What failed or went unchecked
+-----------------------------
+
+* r27 is not one plain ``make signoff`` from a clean checkout of the release commit (above). Run r28 is
+  that run.
+* r27's first routing check failed on a short that the ECO's detailed route did not report. Why the
+  router left it was not examined.
+* Setup at SS rests on the ECO (-8.6 ps before it).
+* Port-register skew on clk rose from 21.7 ps to 37.8 ps, under the 50 ps limit; its cause was not
+  examined.
+* The rtl group's five runs alone were made on r26's database, not on r27's, whose netlist differs by
+  the ECO's cells only. RTL_REPEAT_TEXT
+* Everything listed as open in the README.
+
+Run r28
+-------
+
+R28_TEXT
