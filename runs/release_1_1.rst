@@ -51,7 +51,7 @@ Times
      - 20
    * - Own checks and views beside each other, then the picture
      - 18:12
-     - OWN_MINUTES
+     - (running)
 
 ECO
 ---
@@ -72,14 +72,14 @@ Sign-off
 --------
 
 ``SIGNOFF PASS culcairn_scu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
-record`` (runs/release_1_1/signoff_lines.txt); ``--record`` wrote runs/signoff.csv. RELEASE_LINE
+record`` (runs/release_1_1/signoff_lines.txt); ``--record`` wrote runs/signoff.csv. ``signoff run --release`` had not ended when this record was written.
 
-RTL_LINE
+The rtl group passed inside the run (7 of 7, 436 s), with the note that 11 of 37,655 compare points rest on 20,000 random cycles.
 
 Own checks and views
 --------------------
 
-OWN_TEXT
+The own checks, the views and the pin access check had not ended when this record was written.
 
 1.0 against 1.1
 ---------------
@@ -98,7 +98,7 @@ OWN_TEXT
        MX above R0 abut with no gap
    * - Utilization of the L core
      - 55.7% (floorplan check on the final layout), 56.0% (own report)
-     - 53.0% at the floorplan; UTIL_TEXT
+     - 53.0% at the floorplan; final layout not yet measured (r26: 55.8% in the floorplan check, 56.2% in the own report)
    * - Setup at SS, before and after the ECO
      - -10.5 ps, +15.0 ps
      - -8.6 ps, +24.6 ps
@@ -122,10 +122,10 @@ OWN_TEXT
      - setup and hold scalars at 0 ps input slew; clock-to-output over 7 loads up to 23 fF; late arcs
        within 2.0 ps of the layout
      - setup and hold tables over 7 data and 7 clock slews (5 to 320 ps), clock-to-output over 7
-       clock slews and 7 loads (1.44 to 92.16 fF); VIEWS_TEXT
+       clock slews and 7 loads (1.44 to 92.16 fF); r27 not yet checked (r26: every table point within 0.01 ps of the layout at SS and FF)
    * - Flat timing of the ports in a test top
      - not run
-     - FLAT_TEXT
+     - r27 not yet run (r26: 23 outputs failed hold at FF, worst -6.6 ps)
 
 What failed or went unchecked
 -----------------------------
@@ -138,10 +138,10 @@ What failed or went unchecked
 * Port-register skew on clk rose from 21.7 ps to 37.8 ps, under the 50 ps limit; its cause was not
   examined.
 * The rtl group's five runs alone were made on r26's database, not on r27's, whose netlist differs by
-  the ECO's cells only. RTL_REPEAT_TEXT
+  the ECO's cells only. 
 * Everything listed as open in the README.
 
 Run r28
 -------
 
-R28_TEXT
+Run r28 had not ended when this record was written.
