@@ -271,19 +271,23 @@ early one for hold::
 Each file is plain Liberty on its own, so any timer that pairs a minimum library with a maximum one
 reads the same pair. Setup and hold tables are identical in both files.
 
-The block was also timed flat inside a test top (scripts/flat_timing.tcl, runs/flat_hold_r23.rst): run
-r23's final netlist and sign-off's extraction, a chip register behind every port that keeps the port's
-budget exactly and is clocked at the mean arrival of the block's flip-flops from a root shared with the
-block's clock pin, 5% derates on both sides and 8 ps hold uncertainty, at SS and FF in func and shift.
-Inputs read no worse flat than alone, within 0.02 ps, and up to 10 ps better. Outputs read worse on
-setup and hold alike, by about 10% of the insertion delay: 49 to 50 ps at SS and 32 to 33 ps at FF on
-the core clock's outputs, and 15 to 16 ps at SS and 9 ps at FF on the APB outputs. The block-alone
-check takes the reference register's arrival on the data path's own side, so it charges no clock spread
-between the launching register and the neighbour's, which a chip does. Hold stayed positive at every
-port (worst +5.9 ps at tr_chal_data[94], FF), and m_axis_tvalid and s_axis_tready failed setup by
-27.8 ps at SS. With a chip branch that spreads as widely as the block's own tree, inputs lose 1.4 to
-5.5 ps of hold and tr_chal_data[94] fails by 0.1 ps at FF. The chip must time the macro's outputs with
-these losses in mind until a release closes them in the block.
+The block was also timed flat inside a test top (scripts/flat_timing.tcl, runs/flat_hold_r23.rst and
+runs/r26_release_candidate.rst): the final netlist and sign-off's extraction, a chip register behind
+every port that keeps the port's budget exactly and is clocked at the mean arrival of the block's
+flip-flops from a root shared with the block's clock pin, 5% derates on both sides and 8 ps hold
+uncertainty, at SS and FF in func and shift. Inputs read no worse flat than alone, within 0.02 ps, and
+up to 10 ps better. Outputs read worse on setup and hold alike, by about 10% of the insertion delay: in
+run r26, 50.7 to 51.0 ps at SS and 34.5 to 34.8 ps at FF on the core clock's outputs (r23: 49 to 50 and
+32 to 33 ps), and 15 to 17 ps at SS and 9 to 10 ps at FF on the APB outputs. The block-alone check takes
+the reference register's arrival on the data path's own side, so it charges no clock spread between the
+launching register and the neighbour's, which a chip does. In r23 m_axis_tvalid and s_axis_tready failed
+setup flat by 27.8 ps at SS; their gates now take the reset synchronizer's second stage, and in r26
+m_axis_tvalid had +35.2 ps flat. In r26, 23 tr_msg_data outputs failed hold flat at FF (worst -6.6 ps,
++27.9 ps alone). The ECO's hold step therefore asks 40 ps more hold at every core clock output than the
+port budget (specification, ECO); the flat timing of the layout with that repair is in
+runs/release_1_1.rst. With a chip branch that spreads as widely as the block's own tree (r23), inputs
+lost 1.4 to 5.5 ps of hold and outputs 37 to 39 ps at FF, and tr_chal_data[94] failed by 0.1 ps at FF.
+The chip must time the macro's outputs with these losses in mind.
 
 Views check
 -----------
