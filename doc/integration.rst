@@ -277,8 +277,8 @@ every port that keeps the port's budget exactly and is clocked at the mean arriv
 flip-flops from a root shared with the block's clock pin, 5% derates on both sides and 8 ps hold
 uncertainty, at SS and FF in func and shift. Inputs read no worse flat than alone, within 0.02 ps, and
 up to 10 ps better. Outputs read worse on setup and hold alike, by about 10% of the insertion delay: in
-run r26, 50.7 to 51.0 ps at SS and 34.5 to 34.8 ps at FF on the core clock's outputs (r23: 49 to 50 and
-32 to 33 ps), and 15 to 17 ps at SS and 9 to 10 ps at FF on the APB outputs. The block-alone check takes
+run r26, 50.5 to 51.0 ps at SS and 34.4 to 34.8 ps at FF on the core clock's outputs (r23: 49 to 50 and
+32 to 33 ps), and 16.5 to 16.7 ps at SS and 9.7 ps at FF on the APB outputs. The block-alone check takes
 the reference register's arrival on the data path's own side, so it charges no clock spread between the
 launching register and the neighbour's, which a chip does. In r23 m_axis_tvalid and s_axis_tready failed
 setup flat by 27.8 ps at SS; their gates now take the reset synchronizer's second stage, and in r26
