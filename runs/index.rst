@@ -274,3 +274,14 @@ One row per run that decided something. Figures at SS unless noted; slacks in ps
      - clean (routing and drc groups passed)
      - 89,235 placed
      - r26_release_candidate.rst
+   * - r27
+     - ECO and later stages of 3e5b807 and ea66b80 on r26's routed base
+     - release candidate of 1.1: SIGNOFF PASS (28 groups); the reroute stage routed one net again
+       after a short
+     - +24.6 (sign-off)
+     - 0
+     - +5.2
+     - 0
+     - clean (routing and drc groups passed)
+     - 89,322 placed
+     - release_1_1.rst
