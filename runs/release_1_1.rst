@@ -49,9 +49,10 @@ Times
    * - Sign-off run (8 cores)
      - 17:52
      - 20
-   * - Own checks and views beside each other, then the picture
+   * - Own checks and views beside each other (and, from 18:12, ``signoff run --release`` at three
+       cores and run r28), then the picture
      - 18:12
-     - (running)
+     - 41
 
 ECO
 ---
@@ -79,7 +80,63 @@ The rtl group passed inside the run (7 of 7, 436 s), with the note that 11 of 37
 Own checks and views
 --------------------
 
-The own checks, the views and the pin access check had not ended when this record was written.
+The sequence ended with exit status 0 at 18:53. Every own check passed
+(runs/release_1_1/own_lines.txt): the loop report (5,221 loop flip-flops in 131 groups, worst 240.4 ps
+setup at SS and 25.1 ps hold at FF, none excepted), SLVT at 19.6%, utilization 56.2% in the own report
+and 55.9% over the L core in the floorplan check, the clock report, the four-state simulation, the scan
+shift of all eight chains, the floorplan check (861 port buffers, at most 4.6 um from an input pin and
+2.9 um from an output pin), and flat timing: ``flat timing: PASS``.
+
+``make views`` passed (runs/release_1_1/views_check.txt): every one of the 251,860 table points a corner
+within 0.01 ps of the layout at SS and FF (none beyond 1 ps), the standalone SDCs within 0.00 ps, and
+the R0 and MY pair timed from the views with +678.5 ps setup and +204.3 ps hold at SS, +836.8 and
++91.2 ps at FF. The pin access check passed on R0|R0, R0|MY and MX above R0, 1,768 pins each with 0
+violations, in 5.7 minutes; the global router's 180 overflows at the tr_chal pins in R0|R0 (GRT-0116)
+are as in r26.
+
+.. list-table:: Flat timing, worst slack flat (alone) in func, ps
+   :header-rows: 1
+
+   * - Ports
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - stream in
+     - 41.3 (29.7)
+     - 48.5 (39.9)
+     - 163.2 (157.1)
+     - 13.3 (9.0)
+   * - stream out
+     - 35.2 (87.7)
+     - 44.8 (97.5)
+     - 192.7 (225.7)
+     - 9.7 (42.8)
+   * - transcript in
+     - 68.6 (56.4)
+     - 67.3 (58.8)
+     - 311.9 (305.7)
+     - 13.5 (9.2)
+   * - transcript out
+     - 178.5 (231.0)
+     - 34.5 (87.2)
+     - 373.7 (406.7)
+     - 7.7 (40.7)
+   * - APB in
+     - 2704.7 (2699.3)
+     - 42.6 (42.9)
+     - 2777.7 (2774.7)
+     - 11.5 (11.9)
+   * - APB out
+     - 2336.8 (2353.3)
+     - 87.9 (104.6)
+     - 2585.4 (2595.1)
+     - 41.9 (51.5)
+
+In shift every port passed, the worst hold flat +6.7 ps at scan_in[0] at FF. The worst output hold flat
+at FF is now +7.7 ps (tr_msg_data[29]) where r26 had -6.6 ps. The ECO's estimate aimed at +45 ps alone
+at each core clock output; after routing and sign-off's extraction the worst read +40.7 ps alone. The
+wider chip branch model (FLAT_CHIP_CLOCK=block) was not run on r27.
 
 1.0 against 1.1
 ---------------
@@ -98,7 +155,7 @@ The own checks, the views and the pin access check had not ended when this recor
        MX above R0 abut with no gap
    * - Utilization of the L core
      - 55.7% (floorplan check on the final layout), 56.0% (own report)
-     - 53.0% at the floorplan; final layout not yet measured (r26: 55.8% in the floorplan check, 56.2% in the own report)
+     - 53.0% at the floorplan; 55.9% over the L core on the final layout (floorplan check), 56.2% (own report)
    * - Setup at SS, before and after the ECO
      - -10.5 ps, +15.0 ps
      - -8.6 ps, +24.6 ps
@@ -122,10 +179,10 @@ The own checks, the views and the pin access check had not ended when this recor
      - setup and hold scalars at 0 ps input slew; clock-to-output over 7 loads up to 23 fF; late arcs
        within 2.0 ps of the layout
      - setup and hold tables over 7 data and 7 clock slews (5 to 320 ps), clock-to-output over 7
-       clock slews and 7 loads (1.44 to 92.16 fF); r27 not yet checked (r26: every table point within 0.01 ps of the layout at SS and FF)
+       clock slews and 7 loads (1.44 to 92.16 fF); every table point within 0.01 ps of the layout at SS and FF
    * - Flat timing of the ports in a test top
      - not run
-     - r27 not yet run (r26: 23 outputs failed hold at FF, worst -6.6 ps)
+     - passed at SS and FF in func and shift; worst output hold +7.7 ps flat at FF (r26, before the ECO's output hold: -6.6 ps)
 
 What failed or went unchecked
 -----------------------------
