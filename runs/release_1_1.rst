@@ -73,7 +73,10 @@ Sign-off
 --------
 
 ``SIGNOFF PASS culcairn_scu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
-record`` (runs/release_1_1/signoff_lines.txt); ``--record`` wrote runs/signoff.csv. ``signoff run --release`` had not ended when this record was written.
+record`` (runs/release_1_1/signoff_lines.txt); ``--record`` wrote runs/signoff.csv. Then ``signoff run signoff/culcairn_scu.toml --release --out build/signoff/release -j 3`` on the same
+build, beside the own checks and views: ``SIGNOFF PASS culcairn_scu: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults``, with nothing pending and its record group passing 24 of 24 against
+the file that the first run wrote (runs/release_1_1/release_lines.txt).
 
 The rtl group passed inside the run (7 of 7, 436 s), with the note that 11 of 37,655 compare points rest on 20,000 random cycles.
 
