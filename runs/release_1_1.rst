@@ -191,7 +191,7 @@ What failed or went unchecked
 -----------------------------
 
 * r27 is not one plain ``make signoff`` from a clean checkout of the release commit (above). Run r28 is
-  that run.
+  that run; up to its reroute stage it repeats r26 and r27 bit for bit (below).
 * r27's first routing check failed on a short that the ECO's detailed route did not report. Why the
   router left it was not examined.
 * Setup at SS rests on the ECO (-8.6 ps before it).
@@ -204,4 +204,16 @@ What failed or went unchecked
 Run r28
 -------
 
-Run r28 had not ended when this record was written.
+Run r28 is ``make signoff`` with no variables from a clean clone of commit ea66b80 with an empty build
+folder, started at 17:18 beside r27. Its stages repeat runs r26 and r27 bit for bit so far (SHA-256 of
+the files, first 16 digits)::
+
+   1_2_yosys.v        6a59ee74fd49693e  r26 and r28
+   4_cts.odb          8368d7cb5055dd4a  r26 and r28
+   5_route.odb        c54b162b2fdd9fd6  r26 and r28
+   6_final.odb (base) 598fd674503a93f0  r26 and r28
+   5_5_eco_rounds.odb a00dbc531b2322de  r27 and r28
+
+Its ECO printed exactly r27's figures (round 1: setup 24.4157472993608 ps at the slow corner, hold
+2.92607605981847 ps at the fast corner, 89,331 cells), and its first routing check failed on the same
+short, which its reroute stage then took up. The rest had not ended when this record was written.
