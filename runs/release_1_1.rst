@@ -197,8 +197,8 @@ What failed or went unchecked
 * Setup at SS rests on the ECO (-8.6 ps before it).
 * Port-register skew on clk rose from 21.7 ps to 37.8 ps, under the 50 ps limit; its cause was not
   examined.
-* The rtl group's five runs alone were made on r26's database, not on r27's, whose netlist differs by
-  the ECO's cells only. 
+* The rtl group passed five more times alone on r27's database, in 185 to 189 s at four cores
+  (runs/release_1_1/rtl_repeat.txt), as it did on r26's (runs/r26/rtl_repeat.txt).
 * Everything listed as open in the README.
 
 Run r28
@@ -213,7 +213,10 @@ the files, first 16 digits)::
    5_route.odb        c54b162b2fdd9fd6  r26 and r28
    6_final.odb (base) 598fd674503a93f0  r26 and r28
    5_5_eco_rounds.odb a00dbc531b2322de  r27 and r28
+   6_final.odb (ECO)  59510e9fe723d6f4  r27 and r28
 
 Its ECO printed exactly r27's figures (round 1: setup 24.4157472993608 ps at the slow corner, hold
 2.92607605981847 ps at the fast corner, 89,331 cells), and its first routing check failed on the same
-short, which its reroute stage then took up. The rest had not ended when this record was written.
+short; its reroute stage routed u_round_sum/net19944 again and the second check passed 6 of 6, as in
+r27, and the final database is r27's, bit for bit. r28's sign-off run and own checks had not ended when
+this record was written.
