@@ -218,5 +218,8 @@ the files, first 16 digits)::
 Its ECO printed exactly r27's figures (round 1: setup 24.4157472993608 ps at the slow corner, hold
 2.92607605981847 ps at the fast corner, 89,331 cells), and its first routing check failed on the same
 short; its reroute stage routed u_round_sum/net19944 again and the second check passed 6 of 6, as in
-r27, and the final database is r27's, bit for bit. r28's sign-off run and own checks had not ended when
-this record was written.
+r27, and the final database is r27's, bit for bit. Its sign-off run ended ``SIGNOFF PASS culcairn_scu:
+28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`` at 19:44
+(runs/r28/signoff_lines.txt), with a figures line equal to r27's and a runs/signoff.csv equal to the one
+committed from r27. Its own checks, views and ``signoff run --release`` had not ended when this record
+was written.
