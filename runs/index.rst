@@ -285,3 +285,14 @@ One row per run that decided something. Figures at SS unless noted; slacks in ps
      - clean (routing and drc groups passed)
      - 89,322 placed
      - release_1_1.rst
+   * - r28
+     - ea66b80 from a clean checkout
+     - plain make signoff of the release scripts: every stage equal to r26 and r27 bit for bit, SIGNOFF
+       PASS (28 groups) with r27's figures
+     - +24.6 (sign-off)
+     - 0
+     - +5.2
+     - 0
+     - clean (routing and drc groups passed)
+     - 89,322 placed
+     - release_1_1.rst
