@@ -287,8 +287,8 @@ One row per run that decided something. Figures at SS unless noted; slacks in ps
      - release_1_1.rst
    * - r28
      - ea66b80 from a clean checkout
-     - plain make signoff of the release scripts: every stage equal to r26 and r27 bit for bit, SIGNOFF
-       PASS (28 groups) with r27's figures
+     - release 1.1: make signoff exit 0, every stage equal to r26 and r27 bit for bit, SIGNOFF PASS (28
+       groups), signoff run --release PASS (29), own checks, views and pin access passed
      - +24.6 (sign-off)
      - 0
      - +5.2

@@ -1,8 +1,10 @@
-Release 1.1 candidate (run r27)
+Release 1.1 (runs r27 and r28)
 ===============================
 
-Run r27 is the release candidate of 1.1. It is not one plain ``make signoff`` from a clean checkout:
-it reuses the routed base of run r26 (``make signoff`` from a clean checkout of commit e35523c) and runs
+Release 1.1 is signed off by run r28, one plain ``make signoff`` with no variables from a clean checkout
+of the release commit ea66b80, which ended with exit status 0 and gave the layout of the candidate run
+r27 bit for bit (Run r28, below). Most of this record describes r27, which came first. r27 was not one
+plain ``make signoff`` from a clean checkout: it reused the routed base of run r26 (``make signoff`` from a clean checkout of commit e35523c) and runs
 the ECO and every later stage with the scripts of the release commits, as follows.
 
 1. A fresh clone of commit 3e5b807, whose every tracked file was dated 12:00 so that the flow's own
@@ -21,8 +23,7 @@ the ECO and every later stage with the scripts of the release commits, as follow
    --output-sync=target own views`` and ``make picture``.
 
 Later commits change documents and run records only. Run r28, a plain ``make signoff`` from a clean
-checkout of ea66b80, was started at 17:18 to show that the same result comes from scratch; its state is
-under Run r28 below.
+checkout of ea66b80, was started at 17:18 to show that the same result comes from scratch (below).
 
 Times
 -----
@@ -190,8 +191,8 @@ wider chip branch model (FLAT_CHIP_CLOCK=block) was not run on r27.
 What failed or went unchecked
 -----------------------------
 
-* r27 is not one plain ``make signoff`` from a clean checkout of the release commit (above). Run r28 is
-  that run; up to its reroute stage it repeats r26 and r27 bit for bit (below).
+* r27 was not one plain ``make signoff`` from a clean checkout of the release commit (above); run r28
+  is, and repeats r26 and r27 bit for bit (below).
 * r27's first routing check failed on a short that the ECO's detailed route did not report. Why the
   router left it was not examined.
 * Setup at SS rests on the ECO (-8.6 ps before it).
@@ -221,5 +222,10 @@ short; its reroute stage routed u_round_sum/net19944 again and the second check 
 r27, and the final database is r27's, bit for bit. Its sign-off run ended ``SIGNOFF PASS culcairn_scu:
 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`` at 19:44
 (runs/r28/signoff_lines.txt), with a figures line equal to r27's and a runs/signoff.csv equal to the one
-committed from r27. Its own checks, views and ``signoff run --release`` had not ended when this record
-was written.
+committed from r27. ``make signoff`` ended at 20:14 with exit status 0: every own check passed with
+flat timing's port table equal to r27's line for line, the views check and the pin access check passed
+with the same lines as r27's (runs/r28/own_lines.txt), and the picture is the same file. ``signoff run
+signoff/culcairn_scu.toml --release --out build/signoff/release -j 5`` on r28's build then ended
+``SIGNOFF PASS culcairn_scu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, its
+record group passing 24 of 24 (runs/r28/release_lines.txt). r28's ``make signoff`` took 2 h 56 min (17:18 to
+20:14), beside r27's later stages and the release runs.
