@@ -816,6 +816,23 @@ both nets again and the second check passed (runs/eco_reroute_findings.rst). A s
 pass in each round with the held wires released would also find such misses, but it takes about 33
 minutes and may route a held clock or wide net again, so the flow does not use it.
 
+Each mode counts its port budgets from its own registers' mean clock arrival. In shift, scan_en holds
+every clock gate's test enable at 1, so that the timer takes no gated register as a sink, and the mean
+lies later than in func: on run r30's layout the reference register of m_axis_tdata[36] arrived 11.0 ps
+later at FF in shift, its hold alone read 32.9 ps against 43.8 in func, and flat timing with a chip
+branch as wide as the block's tree missed hold at 25 m_axis_tdata outputs in shift, by up to 4.3 ps.
+The hold step therefore measures both means in its own session, with each mode's case analysis on
+scan_en and scan_mode, and asks the core clock's outputs the shift mode's offset on top of the 40 ps,
+counted from the flow's reference.
+
+The detailed router of a hold step can stop on a pin that it finds without an access point (DRT-1231),
+on a cell away from the step's changes whose nets all kept their wires: in run r31 it stopped so on
+u_fold/addend_line[837]/SE, twice, with the kit's delay cell and with BUFx2 as hold cells. The flow
+then lists that pin and runs the hold step again, and the step removes the wires of every signal net on
+the pin's cell and routes them anew with the changed nets, wide nets included. A pin that stops the
+router again, or a fifth such pin in one ECO, stops the stage (SCU_ECO_FREE_ATTEMPTS in
+flow/Makefile.inc).
+
 Clock tree
 ----------
 

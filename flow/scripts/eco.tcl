@@ -44,7 +44,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 if {$step eq "hold"} {
   set core_outputs [get_ports {s_axis_tready m_axis_tdata* m_axis_tvalid m_axis_tlast tr_msg_data* tr_msg_valid
     tr_msg_last tr_chal_ready}]
-  set_output_delay {*}[at_mean_arrival clk] -min [expr {-$::env(SCU_ECO_OUTPUT_HOLD)}] $core_outputs
+  set core_reference [at_mean_arrival clk]
+  set_output_delay {*}$core_reference -min [expr {-$::env(SCU_ECO_OUTPUT_HOLD)}] $core_outputs
   puts "ECO hold at [llength $core_outputs] core clock outputs: $::env(SCU_ECO_OUTPUT_HOLD) ps over the SDC"
 }
 
@@ -69,6 +70,24 @@ if {$step eq "hold"} {
   }
   sta::delays_invalid
   puts "ECO nets estimated again: $estimated of [dict size $changed_nets]"
+
+  # The shift mode's reference at the core clock's outputs
+  # The budgets count from the mean clock arrival of the mode's registers. In shift, scan_en holds every
+  # clock gate's test enable at 1, so that no gated register counts, and the mean lies later: on run r30's
+  # layout the reference of m_axis_tdata[36] arrived 11.0 ps later at FF in shift than in func (239.8
+  # against 228.8 ps), its hold alone read 32.9 ps against 43.8, and flat timing with a chip branch as
+  # wide as the block's tree missed hold at 25 m_axis_tdata outputs in shift, by up to 4.3 ps. The hold
+  # step therefore measures both means with the modes' case analysis and asks the outputs the shift
+  # mode's offset more hold, counted from the flow's reference.
+  set func_mean [mean_clock_arrival clk]
+  set_case_analysis 1 [get_ports {scan_en scan_mode}]
+  set shift_mean [mean_clock_arrival clk]
+  set_case_analysis 0 [get_ports scan_mode]
+  unset_case_analysis [get_ports scan_en]
+  set shift_offset [expr {max(0.0, $shift_mean - $func_mean)}]
+  set_output_delay {*}$core_reference -min [expr {-($::env(SCU_ECO_OUTPUT_HOLD) + $shift_offset)}] $core_outputs
+  puts [format "ECO mean clock arrival of clk: func %.1f ps, shift %.1f ps; core clock outputs asked %.1f ps over the SDC" \
+    $func_mean $shift_mean [expr {$::env(SCU_ECO_OUTPUT_HOLD) + $shift_offset}]]
 }
 
 proc placed_cells {block} {
@@ -448,6 +467,39 @@ dict for {name kind} $changed_cells {
     }
   }
 }
+# Cells whose pin the detailed router found without an access point (DRT-1231) in an earlier attempt of
+# this step: flow-eco then lists the pin in SCU_ECO_FREE_PINS and runs the step again. Every signal net
+# on such a cell loses its wire and is routed again, wide nets too. In run r31 the router stopped so on
+# u_fold/addend_line[837]/SE, a pin on a 51-pin scan_en branch that the step held with its wire FIXED,
+# on a cell that was not near the step's changes.
+set freed_nets {}
+if {[file exists $::env(SCU_ECO_FREE_PINS)]} {
+  set stream [open $::env(SCU_ECO_FREE_PINS)]
+  set free_pins [split [string trim [read $stream]] "\n"]
+  close $stream
+  foreach pin $free_pins {
+    set cell [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [$block findInst $cell]
+    if {$inst eq "NULL"} {
+      error "ECO: no cell $cell for the pin $pin without access point"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      if {[$net getSigType] eq "CLOCK"} {
+        if {"$cell/[[$iterm getMTerm] getName]" eq $pin} {
+          error "ECO: the pin $pin without access point is on the clock net [$net getName]"
+        }
+        continue
+      }
+      dict set reroute [$net getName] 1
+      dict set freed_nets [$net getName] 1
+    }
+  }
+  puts "ECO pins without access point in an earlier attempt: [llength $free_pins], nets freed on their cells: [dict size $freed_nets]"
+}
 # A wide net that is only a neighbour keeps its wire too, held like the clock nets, since routing it
 # anew would give it another tree.
 set cleared 0
@@ -463,7 +515,7 @@ dict for {name value} $reroute {
     continue
   }
   if {[llength [$net getITerms]] >= $::env(SCU_ECO_WIDE_NET) && ![dict exists $changed_nets $name]
-      && [$net getWire] ne "NULL"} {
+      && ![dict exists $freed_nets $name] && [$net getWire] ne "NULL"} {
     set on_changed 0
     foreach iterm [$net getITerms] {
       set cell [[$iterm getInst] getName]
