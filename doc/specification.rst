@@ -825,6 +825,15 @@ The hold step therefore measures both means in its own session, with each mode's
 scan_en and scan_mode, and asks the core clock's outputs the shift mode's offset on top of the 40 ps,
 counted from the flow's reference.
 
+The hold step times the fast corner alone, where the delay cell costs about a quarter of its delay at
+SS, and the repair buffers the first net of a failing path that can take a buffer, counted from the
+path's start. On run r31's base layout it so put HB4xp67 on the input net of tr_msg_ready, the stem of
+the slow corner's worst path into u_round_sum/tr_msg_data[126], which lost 85.6 ps at SS, and the round
+ended 14.6 ps worse in setup than the base layout. The setup step of each round therefore lists every net
+on the worst setup path of each endpoint with less than 100 ps of slack at SS (SCU_ECO_HOLD_GUARD), and
+the hold step holds those nets while it repairs, so that its buffers go on the branches of its own
+paths (1,274 endpoints and 4,090 nets on r31's base layout).
+
 The detailed router of a hold step can stop on a pin that it finds without an access point (DRT-1231),
 on a cell away from the step's changes whose nets all kept their wires: in run r31 it stopped so on
 u_fold/addend_line[837]/SE, twice, with the kit's delay cell and with BUFx2 as hold cells. The flow

@@ -296,12 +296,33 @@ if {$step eq "setup"} {
   }
 }
 
+# Nets that the setup step of this round found on its worst paths at SS (above)
+set held_nets {}
+if {$step eq "hold"} {
+  # The list holds the timer's names, which write no escapes, so each net is found through the timer
+  set found [expr {[llength $guarded_nets] ? [get_nets -quiet $guarded_nets] : {}}]
+  if {[llength $found] != [llength $guarded_nets]} {
+    error "ECO: [llength $found] of the setup step's [llength $guarded_nets] held nets are in the database"
+  }
+  foreach sta_net $found {
+    set net [sta::sta_to_db_net $sta_net]
+    if {$net eq "NULL"} {
+      error "ECO: the setup step's net [get_full_name $sta_net] has no database net"
+    }
+    if {![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
+  }
+  puts "ECO nets held on the slow corner's worst setup paths: [llength $held_nets]"
+}
+
 # Hold repair may use the delay cell HB4xp67, as after the clock tree (flow/scripts/cts_repair.tcl)
 set hold_cells [get_lib_cells */HB4xp67_ASAP7_75t_*]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $::env(SCU_ECO_HOLD_MARGIN) -verbose
 set_dont_use $hold_cells
-foreach net $clock_nets {
+foreach net [concat $clock_nets $held_nets] {
   $net setDoNotTouch 0
 }
 
@@ -341,8 +362,30 @@ puts "ECO cells new or resized: [dict size $changed_cells] ($vt_swaps Vt swaps),
 report_eco_timing "round $round, after $step repair"
 
 if {$step eq "setup"} {
+  # Nets that the hold step leaves alone
+  # The hold step times the fast corner alone, where the delay cell costs about a quarter of its delay at
+  # SS, and the repair puts its buffer on the first net of the failing path that can take it, counted
+  # from the path's start. On run r31's base layout the first hold step so put HB4xp67 on the input net
+  # of tr_msg_ready, the stem of the slow corner's worst path into u_round_sum/tr_msg_data[126]
+  # (+48.3 ps before, -37.3 ps after at SS), and the round ended 14.6 ps worse in setup. Every net on the
+  # worst setup path of an endpoint with less than SCU_ECO_HOLD_GUARD ps of slack here at SS is therefore
+  # listed, and the hold step holds those nets, so that its buffers go on the branches of its own paths.
+  set guarded {}
+  set guarded_ends 0
+  foreach path_end [find_timing_paths -path_delay max -slack_max $::env(SCU_ECO_HOLD_GUARD) \
+      -group_path_count 1000000 -endpoint_path_count 1] {
+    incr guarded_ends
+    foreach pin [[$path_end path] pins] {
+      set net [$pin net]
+      if {$net ne "NULL" && $net ne ""} {
+        dict set guarded [get_full_name $net] 1
+      }
+    }
+  }
+  puts "ECO nets on the worst setup paths of $guarded_ends endpoints below $::env(SCU_ECO_HOLD_GUARD) ps at SS, held in the hold step: [dict size $guarded]"
   global_route -end_incremental
   set stream [open $record w]
+  puts $stream [list set guarded_nets [dict keys $guarded]]
   puts $stream [list set changed_cells $changed_cells]
   puts $stream [list set changed_nets $changed_nets]
   puts $stream [list set spef $spef]
