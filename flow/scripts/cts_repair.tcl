@@ -233,16 +233,19 @@ for {set round 1} {$round <= 4 && [llength $pending]} {incr round} {
   set pending $missed
 }
 
-# Far registers of the leaf nets
+# Far registers of the tree's nets
 # The tree builder can leave a register far from the rest of its cluster. In run r23 a lane register
 # stood 100 um from its leaf buffer, and its clock pin saw 79 ps of slew at TT against the 60 ps limit,
-# while every other register lay within 45 um. A register more than 60 um from its leaf buffer gets a
-# buffer halfway along, which halves each wire. Clock gates are left alone, since a buffer in front of
-# one moves its whole tree.
+# while every other register lay within 45 um. A register more than 60 um from the buffer that drives
+# its clock gets a buffer halfway along, which halves each wire. Clock gates are left alone, since a
+# buffer in front of one moves its whole tree. Every clock net counts, not only those named as leaves:
+# below a clock gate the builder names the nets by level (clknet_2_0_0_u_fold/term_slices[1].term_clk),
+# and on run r31's layout such a net drove u_fold/term_value[46] from 69.7 um away, whose clock pin
+# then saw 65.3 ps of slew at TT in sign-off. The SRAMs keep their own chains (above).
 set far_limit [expr {60 * $units}]
 set far_sinks 0
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || ![string match clknet_leaf_* [$net getName]]} {
+  if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
     continue
   }
   set driver ""
@@ -257,7 +260,7 @@ foreach net [$block getNets] {
   }
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
-    if {![$iterm isInputSignal] || ![$master isSequential] || [string match ICG* [$master getName]]} {
+    if {![$iterm isInputSignal] || ![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
       continue
     }
     set box [[$iterm getInst] getBBox]
