@@ -327,3 +327,14 @@ One row per run that decided something. Figures at SS unless noted; slacks in ps
      - 0 (base route)
      - 77,713 placed (base)
      - r31_recovery_run2.rst
+   * - r32
+     - r31's base layout (a2ca59a), ECO with eco.tcl and Makefile.inc of 6e51fe3
+     - ECO (DRT-1231 retry, held setup nets, shift offset), sign-off: clocks failed on one pin's slew at
+       TT (65.3 ps), record compared with 1.1; flat timing with the wide chip branch passed
+     - +4.7 (sign-off; -2.5 before the ECO)
+     - 0
+     - +5.3
+     - 0
+     - clean (routing and drc groups passed)
+     - 77,753 placed
+     - r32_eco_trial.rst
