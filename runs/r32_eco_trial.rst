@@ -86,8 +86,14 @@ block's mean counts 1,558 flip-flops (11,778 in func), since no gated register i
 the stream outputs' worst hold at FF is +5.5 ps flat (+43.2 ps alone), where r30 missed by 4.3 ps. In
 func at FF the stream outputs read +12.4 ps flat and the transcript outputs +18.5 ps.
 
-What was not run
-----------------
+Own checks and views
+--------------------
 
-The own checks, the views, pin access and the footprint check did not run on r32, and nothing here
-was run from a clean checkout.
+``make -k -j 2 --output-sync=target own views SIGNOFF_OUT=build/signoff/preview`` on the same build
+ended with exit status 0 (r32/own_lines.txt): the loop report (1,961 loop flip-flops, worst 220.4 ps
+setup at SS and 25.1 ps hold at FF), SLVT at 21.8%, utilization 54.0% of the L core on the final layout
+(53.6% in the floorplan check), the clock report, the four-state simulation, the scan shift of all eight
+chains, the floorplan check, the views check, pin access on the three pairs, the footprint check
+against release 1.1 (886 pins, 27 M9 straps) and flat timing passed.
+
+Nothing here was run from a clean checkout, and the pending list was not run with ``--release``.
