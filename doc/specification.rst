@@ -597,6 +597,12 @@ trials of run r29 (runs/r29_recovery_trials.rst). The others are estimates.
      - Less OCV charge on every path
      - Not done yet
 
+Release 1.2 (run r33, runs/release_1_2.rst) placed 77,723 cells and drew 27.75 mW outside the SRAMs'
+estimate with the first five items: the power target is met and the cell target is missed by 1,723
+cells. The flow adds 10,289 cells to the 67,434 synthesized logic cells there, 6,157 of them repair
+buffers (5,779 from global placement) and 1,909 hold buffers, so the early port clock, the scan order
+and the tree work, which act on those, are what remains of the plan.
+
 Two synthesis settings were tried and rejected. ABC's area script gave 99,874 cells against 85,595.
 Mapping each flip-flop with the inversion on D, so that ABC folds it into the gate that drives the
 flop, gave 80,516 cells (5,079 fewer), but the register then holds the complement of the RTL's value,

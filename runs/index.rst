@@ -338,3 +338,14 @@ One row per run that decided something. Figures at SS unless noted; slacks in ps
      - clean (routing and drc groups passed)
      - 77,753 placed
      - r32_eco_trial.rst
+   * - r33
+     - e6e7bf1 from a clean checkout (release 1.2)
+     - make signoff: SIGNOFF PASS (28 groups), ``--release`` passed (29), own checks, views, pin access,
+       footprint, flat timing (also with the wide chip branch) passed
+     - +10.4 (sign-off; -16.5 before the ECO)
+     - 0
+     - +5.1
+     - 0
+     - clean (routing and drc groups passed; seeds 1 to 4 running)
+     - 77,723 placed
+     - release_1_2.rst
