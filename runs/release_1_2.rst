@@ -115,8 +115,13 @@ ECO asked them the shift mode's 7.1 ps on top of the 40 ps.
 DRC deck on further seeds
 -------------------------
 
-Sign-off's drc group on r33's final database with the seeds 1 to 4, each with its own --out and four
-cores, two at a time, was still running when this record was first committed.
+Sign-off's drc group checks 131 of the die's 651 windows of 10 um, and ``--seed`` draws another 131. It
+ran on r33's final database four more times, seeds 1 to 4, each with its own --out and four cores, two
+at a time after the sign-off run (runs/release_1_2/drc_seeds.txt). Every draw passed with no violation
+(drc_violations 0), in 916 to 956 s; the stock markers, which the group counts and does not judge, were
+58,296, 58,025, 57,234 and 52,605 (57,501 in the run's own draw). Which windows each draw took was not
+extracted: a window's GDS holds whole the shapes that reach into it, and two estimates of its place from
+the layers' bounding boxes did not place every window.
 
 Release 1.1 against release 1.2
 -------------------------------
