@@ -346,6 +346,6 @@ One row per run that decided something. Figures at SS unless noted; slacks in ps
      - 0
      - +5.1
      - 0
-     - clean (routing and drc groups passed; seeds 1 to 4 running)
+     - clean (routing and drc groups passed; seeds 1 to 4: 0 violations each)
      - 77,723 placed
      - release_1_2.rst
