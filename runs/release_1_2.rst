@@ -3,9 +3,11 @@ Release 1.2 (run r33)
 
 Release 1.2 is made from run r33, one plain ``make signoff`` with no variables from a clean clone of
 the release commit e6e7bf1 with an empty build folder, started at 03:31 on 2026-12-28. Commits after
-e6e7bf1 change documents and run records only. The run's excerpts are in runs/release_1_2/:
-signoff_lines.txt (the sign-off run), eco_lines.txt (the ECO's lines), own_lines.txt (the own checks and
-views), release_lines.txt (``signoff run --release``), flat_timing_block.txt and drc_seeds.txt.
+e6e7bf1 change documents, run records, runs/signoff.csv (from the run's ``--record``) and
+signoff/pending only. The run's excerpts are in runs/release_1_2/: signoff_lines.txt (the sign-off
+run), eco_lines.txt (the ECO's lines), own_lines.txt (the own checks and views), release_lines.txt
+(``signoff run --release``), flat_timing_block.txt, drc_seeds.txt, census_lines.txt (the census scripts
+on the build) and floorplan.png (``make picture``).
 
 What the release commit adds to the runs before it: the ECO's hold step runs again after a pin without
 an access point (DRT-1231) with that pin's cell's nets freed, asks the core clock's outputs the shift
@@ -50,7 +52,7 @@ ECO
    ECO round 1 at the slow corner: setup_wns 15.233 ... hold_wns 27.033 ... cells 77732
    ECO stops after round 1 (clean), keeps round 1
 
-The setup step resized 91 cells (76 of them Vt swaps); the hold step inserted 26 hold buffers and 8
+The setup step changed 91 cells (76 of them Vt swaps); the hold step inserted 26 hold buffers and 8
 scan-input hold buffers. Its detailed route did not stop on DRT-1231 on this layout, so the retry did
 not run (it ran on r32's). The reroute stage's routing check passed on its first pass: no short this
 time.
@@ -88,8 +90,8 @@ setup flat +20.0 ps at SS (stream inputs).
 
 ``make views`` passed: every one of the 251,860 table points a corner within 0.01 ps of the layout at SS
 and FF (none beyond 1 ps), the standalone SDCs within 0.00 ps, and the R0 and MY pair timed from the
-views with +594.2 ps setup and +244.4 ps hold at SS, +810.4 and +104.2 ps at FF. The pin access check passed on R0|R0, R0|MY and MX above R0, 1,768 pins each with 0 violations,
-in 5.7 minutes (the global router's 180 overflows at the tr_chal pins in R0|R0 as in release 1.1). The
+views with +594.2 ps setup and +244.4 ps hold at SS, +810.4 and +104.2 ps at FF. The pin access check
+passed on R0|R0, R0|MY and MX above R0, 1,768 pins each with 0 violations, in 5.7 minutes (the global router's 180 overflows at the tr_chal pins in R0|R0 as in release 1.1). The
 footprint check passed: the abstract's outline, its 886 pins with their rectangles and layers, and the
 27 M9 straps equal doc/footprint_1_1.txt, release 1.1's.
 
@@ -117,7 +119,7 @@ DRC deck on further seeds
 
 Sign-off's drc group checks 131 of the die's 651 windows of 10 um, and ``--seed`` draws another 131. It
 ran on r33's final database four more times, seeds 1 to 4, each with its own --out and four cores, two
-at a time after the sign-off run (runs/release_1_2/drc_seeds.txt). Every draw passed with no violation
+at a time from 05:55, beside the own checks and the ``--release`` run (runs/release_1_2/drc_seeds.txt). Every draw passed with no violation
 (drc_violations 0), in 916 to 956 s; the stock markers, which the group counts and does not judge, were
 58,296, 58,025, 57,234 and 52,605 (57,501 in the run's own draw). Which windows each draw took was not
 extracted: a window's GDS holds whole the shapes that reach into it, and two estimates of its place from
