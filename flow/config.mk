@@ -63,8 +63,15 @@ export PRE_CTS_TCL = $(SCU_FLOW_DIR)/scripts/cts_prepare.tcl
 export POST_CTS_TCL = $(SCU_FLOW_DIR)/scripts/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # Large LVT buffers, and no non-default rule, since repair after the tree stops on the rule's nets (ODB-0445)
+# The builder puts the clock gates on its macro tree, by default in clusters of up to four gates within
+# 168 um, and balances that tree against the free registers coarsely: on run r33's placement the gated
+# branches' mean arrivals spread from 35 ps before the registers' mean to 63 ps after it at SS. Clusters of
+# two gates within 60 um brought that to -36..+42 ps and the mean insertion down by 20 ps, with 186 fewer
+# hold buffers at the tree (trial runs/r34_tree_trials.rst). A cluster of one gate stops the builder
+# (ORD-2008). SLVT buffers cut the insertion by another 28 ps but raised the tree's power by 45%.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load \
-  -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L
+  -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L \
+  -macro_clustering_size 2 -macro_clustering_max_diameter 60
 
 # Routing
 export MAX_ROUTING_LAYER = M7

@@ -286,6 +286,9 @@ foreach net [$block getNets] {
 }
 puts "far registers of the leaf nets: $far_sinks"
 
+# Scan chains walked again leaf by leaf, now that the leaves exist
+source $::env(SCU_FLOW_DIR)/scripts/scan_reorder.tcl
+
 global_connect
 detailed_placement
 estimate_parasitics -placement
@@ -300,6 +303,37 @@ foreach sram_name $::sram_clocks {
 # Hold repair may use the kit's delay cell HB4xp67, which gives about three times the delay of BUFx2 at
 # FF for 40% more area. The flow keeps every xp cell out elsewhere, so it is allowed for this step alone.
 repair_timing_helper -setup
+
+# Input port buffers as delay cells
+# A data input's budget starts at the registers' mean arrival, early at FF, and its register's clock is
+# timed late. On run r33 the stream and challenge data inputs took 372 hold buffers behind their port
+# buffers and more in front of them (s_axis_tdata[100] one on each side, 71 ps in all at FF), while their
+# setup had hundreds of ps to spare. Where an input misses hold and has 150 ps of setup to spare, its port
+# buffer becomes the delay cell itself, and hold repair adds only what is still missing. The floorplan
+# check counts an HB cell as a port buffer.
+set delay_cell [lindex [get_lib_cells */HB4xp67_ASAP7_75t_R] 0]
+set swapped 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {![string match BUFx2_* [[$inst getMaster] getName]] || [regexp {^scan_} [$bterm getName]]} {
+    continue
+  }
+  set output [get_pins [$inst getName]/Y]
+  set setup [get_property $output slack_max]
+  set hold [get_property $output slack_min]
+  if {$setup eq "INF" || $hold eq "INF" || $setup < 150 || $hold >= 10} {
+    continue
+  }
+  replace_cell [get_cells [$inst getName]] $delay_cell
+  incr swapped
+}
+puts "input port buffers made delay cells: $swapped"
+estimate_parasitics -placement
+
 set hold_cells [get_lib_cells */HB4xp67_ASAP7_75t_*]
 unset_dont_use $hold_cells
 repair_timing_helper -hold
