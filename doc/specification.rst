@@ -400,6 +400,14 @@ shift was a hop from the lane's gated branch to the free tree, 17 to 19 ps short
 left between branches (about 25) get a BUFx2 when they are stitched, and hold repair after the tree
 sees the rest. The chain report lists these buffers for each chain.
 
+Once the tree is built, each chain is walked again leaf by leaf (flow/scripts/scan_reorder.tcl): the
+leaves in the order in which the first walk met them and the flip-flops of one leaf in their first
+order, a synchronizer's stages kept together. A chain keeps its flip-flops, its length and its
+inversions; the SI wiring is made again and the buffers that carried only scan data, the branch buffers
+among them, are removed, and the chain report is written again. On r33's layout 362 hold buffers at the
+tree stood in front of SI pins, on hops between leaves whose arrivals differed; after the reorder 22 did
+(runs/r34_tree_trials.rst).
+
 Vt mix
 ------
 
@@ -861,3 +869,18 @@ tree at the west edge. Clock gates (scu_clock_gate) cover each bank's read regis
 round sums, the challenge register and the entries of the stream buffers. The challenge register's
 flip-flops lie in two groups, the data at the notch and three control flip-flops beside the sequencer,
 so the second group gets a copy of the gate after placement, on the same enables.
+
+The tree builder puts the clock gates on a macro tree of their own and balances it against the free
+registers. By default it clusters the gates in groups of up to four within 168 um, and on release 1.2's
+first layout (run r33) the gated branches' mean arrivals then lay from 35 ps before the registers' mean
+to 63 ps after it at SS. The flow clusters them two within 60 um, which brought that range to -36..+42
+ps and the mean insertion 20 ps lower at the tree step (runs/r34_tree_trials.rst). A cluster of one
+gate stops the builder. SLVT clock buffers would take another 28 ps off but raise the tree's power by
+about 45%, and larger register clusters save about 230 buffers but bring leaf nets near the 60 ps
+clock-pin slew limit, so neither is used.
+
+Input port buffers as delay cells: a data input's budget counts from the registers' mean arrival, early
+at FF, while its register's clock is timed late, so the stream and challenge data inputs each took two
+hold buffers on run r33, one on each side of the port buffer. After setup repair at the tree, an input
+port buffer whose input misses hold and has 150 ps of setup to spare becomes the delay cell HB4xp67
+(415 inputs on r33's placement), and hold repair adds the rest.
