@@ -349,3 +349,14 @@ One row per run that decided something. Figures at SS unless noted; slacks in ps
      - clean (routing and drc groups passed; seeds 1 to 4: 0 violations each)
      - 77,723 placed
      - release_1_2.rst
+   * - r34
+     - f9184e3 from a clean checkout
+     - make signoff: SIGNOFF PASS (28 groups), own checks, views, pin access, footprint, flat timing
+       passed; ``--release``, the wide chip branch and drc seeds not run
+     - +12.9 (sign-off; -19.4 before the ECO)
+     - 0
+     - +5.7
+     - 0
+     - clean (routing and drc groups passed)
+     - 76,558 placed
+     - r34_tree_trials.rst

@@ -97,3 +97,54 @@ What each trial showed:
 Not done: the effect on global route's repair and on the ECO, which only a routed run shows; SLVT on
 the tree's upper levels alone; the port registers' early clock (an earlier port register moves the hold
 misses to the paths from it into the loader's entries, one multiplexer away).
+
+Full run r34
+------------
+
+``make signoff`` with no variables from a clean clone of commit f9184e3 (these three changes; the
+same placement as r33, byte-equal 3_place.odb), started 08:33 on 2026-12-28, ended with exit status 0
+at 10:59: SIGNOFF PASS (28 groups; not applicable: frozen, antenna, rebuilt, levels, faults, record),
+and the loop report, Vt mix, utilization, clock report, xprop, floorplan check, views, pin access on
+the three pairs, the footprint check and flat timing all passed (lines of the run's log).
+
+.. list-table:: Run r34 against release 1.2's run r33 (sign-off's figures)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - r34
+     - r33
+   * - Placed cells
+     - 76,558
+     - 77,723
+   * - PROVE power outside the SRAMs, SS (total less 70.42 mW)
+     - 27.80 mW (clock 5.41)
+     - 27.75 mW (clock 5.34)
+   * - Setup at SS before the ECO, after it
+     - -19.4 ps, +12.9 ps
+     - -16.5 ps, +10.4 ps
+   * - Hold
+     - +5.7 ps
+     - +5.1 ps
+   * - Port-register skew, clock-pin slew at TT, IR drop
+     - 24.3 ps, 45.8 ps, 2.32%
+     - 29.5 ps, 43.7 ps, 2.32%
+   * - Loop report
+     - 218.8 ps setup at SS, 24.7 ps hold at FF
+     - 220.8 ps, 25.0 ps
+
+The ECO's hold step stopped once on DRT-1231 (u_operand/qr_entry[38]/SE) and routed clean on its retry
+with that cell's nets freed. The placed size is 1,165 cells below r33 and still 558 above release 1.2's
+76,000. Global route added 122 slew buffers against 23 on r33, most on QN nets that now drive long SI
+hops or a chain's end far from its scan-out buffer: the reorder takes the leaves in the order the old
+walk met them, not by distance, and leaves the scan-out buffer where it stood.
+
+Not run on r34: ``signoff run --release``, flat timing with ``FLAT_CHIP_CLOCK=block`` and the drc group
+with further seeds; they were started and stopped when the session's time ran out. Release 1.2 stays
+run r33.
+
+Further trial: a setup multicycle of 10 on scan_en in the flow's reading only (sign-off holds scan_en
+by case analysis in both modes) took 191 cells off the placement repair (the scan_en tree was sized to
+keep three quarters of a 1 ns budget's slack) and gave 75,910 cells at the tree step against r34's
+76,099 (trial t_mcp, 4 threads). Turning off global placement's kept repairs (GPL_KEEP_OVERFLOW = 0)
+gave 629 more cells at placement. Neither is in the flow.
