@@ -4,6 +4,9 @@
 # SDC_FILE is unset in this stage, so the flow passes the constraints as SCU_SDC
 set ::clock_tree_built 1
 source $::env(SCU_SDC)
+
+# Leaf level of the small gated clock nets taken out
+source $::env(SCU_FLOW_DIR)/scripts/clock_leaf_merge.tcl
 estimate_parasitics -placement
 
 # Rising clock arrival at a pin, in ps, after a timing update

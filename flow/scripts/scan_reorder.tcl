@@ -4,8 +4,15 @@
 # leaf to leaf wherever the placement leads, and a hop between two leaves can see their whole spread: on run
 # r33 the ungated registers' arrivals spread over 80 ps at SS, and 360 hold buffers at the tree stood in
 # front of SI pins. Each chain keeps its flip-flops, its length and so its inversions, and is walked again
-# leaf by leaf: the leaves in the order in which the old walk first met them, and the flip-flops of one leaf
-# in their old order. A synchronizer's stages stay together in stage order, as a unit led by its first stage.
+# leaf by leaf. The clock branches (a gate's tree, or the free tree) keep the order in which the old walk
+# met them, so that hops between branches stay few. Within a branch the leaves follow a short path through
+# their centres (nearest neighbour, then 2-opt) from the last flip-flop towards the next branch or the
+# scan-out buffer, and within a leaf each next flip-flop is the nearest to the last. Run r34 took the leaves
+# of a branch in the order in which the old walk first met them, which left long hops between leaves and
+# chain ends far from the scan-out buffer, and global routing added 122 slew buffers against 23 on r33. A
+# path over all leaves regardless of branch hopped between branches whose arrivals differ, and 317 hold
+# buffers stood in front of SI pins at the tree (runs/r35_clock_leaves.rst). A synchronizer's stages stay
+# together in stage order, as a unit led by its first stage.
 # The SI wiring between the chain's flip-flops is taken apart and made again, with the buffers that carried
 # only scan data removed; hold repair after the tree then sees the new hops. The chain report is written
 # again with each chain's new first and last flip-flop and no branch buffers.
@@ -67,6 +74,86 @@ proc scan_reorder_scan_only {inst} {
     return 0
   }
   return 1
+}
+
+# Centre of an instance, in database units
+proc scan_reorder_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+proc scan_reorder_distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Clock branch of a leaf net: the clock gate above it, or the clock port for the free tree
+proc scan_reorder_branch {net} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return "port [$net getName]"
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return [$inst getName]
+    }
+    set net [$input getNet]
+  }
+  return [$net getName]
+}
+
+# Order of points for a short path from one end point to the other: nearest neighbour from the start,
+# then segments reversed (2-opt) while that shortens the path
+proc scan_reorder_path {points start end} {
+  set count [llength $points]
+  set left {}
+  for {set index 0} {$index < $count} {incr index} {
+    lappend left $index
+  }
+  set path {}
+  set here $start
+  while {[llength $left]} {
+    set best 0
+    set best_distance 1e30
+    set position 0
+    foreach index $left {
+      set distance [scan_reorder_distance $here [lindex $points $index]]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best $position
+      }
+      incr position
+    }
+    set index [lindex $left $best]
+    set left [lreplace $left $best $best]
+    lappend path $index
+    set here [lindex $points $index]
+  }
+  # with the two end points fixed around the path
+  set route [list $start {*}[lmap index $path {lindex $points $index}] $end]
+  set improved 1
+  for {set pass 0} {$improved && $pass < 50} {incr pass} {
+    set improved 0
+    for {set i 1} {$i < [llength $route] - 2} {incr i} {
+      for {set j [expr {$i + 1}]} {$j < [llength $route] - 1} {incr j} {
+        set a [lindex $route [expr {$i - 1}]]
+        set b [lindex $route $i]
+        set c [lindex $route $j]
+        set d [lindex $route [expr {$j + 1}]]
+        set gain [expr {[scan_reorder_distance $a $b] + [scan_reorder_distance $c $d] - [scan_reorder_distance $a $c] - [scan_reorder_distance $b $d]}]
+        if {$gain > 1e-6} {
+          set route [lreplace $route $i $j {*}[lreverse [lrange $route $i $j]]]
+          set path [lreplace $path [expr {$i - 1}] [expr {$j - 1}] {*}[lreverse [lrange $path [expr {$i - 1}] [expr {$j - 1}]]]]
+          set improved 1
+        }
+      }
+    }
+  }
+  return $path
 }
 
 set moved_total 0
@@ -149,21 +236,79 @@ for {set chain_index 0} {$chain_index < 8} {incr chain_index} {
     lappend units $unit
   }
 
-  # Leaves in the order the old walk met them, units of a leaf in their old order
-  set leaf_rank {}
-  set keyed {}
-  set position 0
+  # Clock branches in the order the old walk met them; within a branch, leaves in a short path towards
+  # the next branch (or the scan-out buffer), and the units of a leaf by nearest neighbour
+  set branch_leaves [dict create]
+  set leaf_units [dict create]
   foreach unit $units {
     set leaf [[[lindex $unit 0] findITerm CLK] getNet]
-    if {![dict exists $leaf_rank $leaf]} {
-      dict set leaf_rank $leaf [dict size $leaf_rank]
+    if {![dict exists $leaf_units $leaf]} {
+      dict lappend branch_leaves [scan_reorder_branch $leaf] $leaf
     }
-    lappend keyed [list [dict get $leaf_rank $leaf] $position $unit]
-    incr position
+    dict lappend leaf_units $leaf $unit
   }
+  set leaf_centre [dict create]
+  set branch_centre [dict create]
+  dict for {branch leaves} $branch_leaves {
+    set bx 0.0
+    set by 0.0
+    set bcount 0
+    foreach leaf $leaves {
+      set x 0.0
+      set y 0.0
+      set count 0
+      foreach unit [dict get $leaf_units $leaf] {
+        foreach inst $unit {
+          lassign [scan_reorder_centre $inst] ux uy
+          set x [expr {$x + $ux}]
+          set y [expr {$y + $uy}]
+          incr count
+        }
+      }
+      dict set leaf_centre $leaf [list [expr {$x / $count}] [expr {$y / $count}]]
+      set bx [expr {$bx + $x}]
+      set by [expr {$by + $y}]
+      incr bcount $count
+    }
+    dict set branch_centre $branch [list [expr {$bx / $bcount}] [expr {$by / $bcount}]]
+  }
+  set start_driver [$start getFirstOutput]
+  if {$start_driver eq "NULL"} {
+    utl::error FLW 843 "Scan chain $chain_index: scan_in_buffered_$chain_index has no driving buffer."
+  }
+  set point [scan_reorder_centre [$start_driver getInst]]
+  set branches [dict keys $branch_leaves]
   set order {}
-  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend order {*}[lindex $item 2]
+  set leaf_count 0
+  for {set branch_index 0} {$branch_index < [llength $branches]} {incr branch_index} {
+    set leaves [dict get $branch_leaves [lindex $branches $branch_index]]
+    incr leaf_count [llength $leaves]
+    if {$branch_index + 1 < [llength $branches]} {
+      set towards [dict get $branch_centre [lindex $branches [expr {$branch_index + 1}]]]
+    } else {
+      set towards [scan_reorder_centre $out_buffer]
+    }
+    set centres [lmap leaf $leaves {dict get $leaf_centre $leaf}]
+    foreach index [scan_reorder_path $centres $point $towards] {
+      set pending [dict get $leaf_units [lindex $leaves $index]]
+      while {[llength $pending]} {
+        set best 0
+        set best_distance 1e30
+        set position 0
+        foreach unit $pending {
+          set distance [scan_reorder_distance $point [scan_reorder_centre [lindex $unit 0]]]
+          if {$distance < $best_distance} {
+            set best_distance $distance
+            set best $position
+          }
+          incr position
+        }
+        set unit [lindex $pending $best]
+        set pending [lreplace $pending $best $best]
+        lappend order {*}$unit
+        set point [scan_reorder_centre [lindex $unit end]]
+      }
+    }
   }
   if {[llength $order] != [llength $chain]} {
     utl::error FLW 837 "Scan chain $chain_index: reordering lost flip-flops."
@@ -205,7 +350,7 @@ for {set chain_index 0} {$chain_index < 8} {incr chain_index} {
   set length [llength $order]
   lappend new_lines [format "%-5d %-6s %7d %10d %6s %8d  %-40s %s" $chain_index [lindex $old_line 1] $length $length \
     [expr {$length % 2 ? "odd" : "even"}] 0 [[lindex $order 0] getName] [[lindex $order end] getName]]
-  utl::info FLW 838 "Scan chain $chain_index: [llength $order] flops over [dict size $leaf_rank] clock leaves, $moved moved, $removed scan-only buffers removed."
+  utl::info FLW 838 "Scan chain $chain_index: [llength $order] flops over $leaf_count clock leaves in [llength $branches] branches, $moved moved, $removed scan-only buffers removed."
 }
 set channel [open $report_file w]
 puts $channel [join $new_lines \n]
