@@ -77,10 +77,14 @@ proc leaf_merge_register_count {net} {
 
 set merged_nets 0
 set removed_buffers 0
-foreach gate [$block getInsts] {
-  if {![string match ICG* [[$gate getMaster] getName]]} {
-    continue
+# The gates are listed first, since the loop below destroys instances
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
   }
+}
+foreach gate $gates {
   set gate_net [[$gate findITerm GCLK] getNet]
   if {$gate_net eq "NULL"} {
     continue
@@ -202,3 +206,103 @@ foreach gate [$block getInsts] {
     [$gate getName] $register_count $removed [dict size $parents]]
 }
 utl::info FLW 842 "Leaf level taken out below $merged_nets clock gates: $removed_buffers leaf buffers removed."
+
+# Leaf buffers of one parent merged in pairs
+# Elsewhere a parent may drive leaf buffers that together hold more than 32 registers, or leaf buffers
+# of a net that the builder clustered, some of them small. Two leaf buffers of one parent become one, at
+# the centre of their registers, while the pair holds at most 32 registers within 40 um (width plus
+# height); the closest pair goes first. The registers keep their number of buffer levels.
+proc leaf_merge_leaf {inst} {
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+    return ""
+  }
+  lassign [leaf_merge_loads $output] buffers registers pure
+  if {!$pure || [llength $buffers] || ![llength $registers]} {
+    return ""
+  }
+  set x_low 1e12
+  set x_high -1e12
+  set y_low 1e12
+  set y_high -1e12
+  foreach iterm $registers {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set x_low [expr {min($x_low, $x)}]
+    set x_high [expr {max($x_high, $x)}]
+    set y_low [expr {min($y_low, $y)}]
+    set y_high [expr {max($y_high, $y)}]
+  }
+  return [list $inst $output $registers [llength $registers] $x_low $x_high $y_low $y_high]
+}
+
+set pair_merges 0
+set parent_names {}
+foreach inst [$block getInsts] {
+  if {[leaf_merge_is_buffer $inst]} {
+    lappend parent_names [$inst getName]
+  }
+}
+foreach parent_name $parent_names {
+  # a leaf buffer merged away earlier is gone
+  set parent [$block findInst $parent_name]
+  if {$parent eq "NULL"} {
+    continue
+  }
+  set parent_net [[$parent findITerm Y] getNet]
+  if {$parent_net eq "NULL" || [$parent_net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set leaves {}
+  foreach iterm [$parent_net getITerms] {
+    if {[$iterm isInputSignal] && [leaf_merge_is_buffer [$iterm getInst]]} {
+      set leaf [leaf_merge_leaf [$iterm getInst]]
+      if {$leaf ne ""} {
+        lappend leaves $leaf
+      }
+    }
+  }
+  while {[llength $leaves] > 1} {
+    set best ""
+    set best_size 1e30
+    for {set i 0} {$i < [llength $leaves]} {incr i} {
+      for {set j [expr {$i + 1}]} {$j < [llength $leaves]} {incr j} {
+        lassign [lindex $leaves $i] - - - count_i xl_i xh_i yl_i yh_i
+        lassign [lindex $leaves $j] - - - count_j xl_j xh_j yl_j yh_j
+        set size [expr {max($xh_i, $xh_j) - min($xl_i, $xl_j) + max($yh_i, $yh_j) - min($yl_i, $yl_j)}]
+        if {$count_i + $count_j <= $merge_register_limit && $size <= $merge_diameter && $size < $best_size} {
+          set best_size $size
+          set best [list $i $j]
+        }
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+    lassign $best i j
+    lassign [lindex $leaves $i] kept kept_net kept_registers count_i xl_i xh_i yl_i yh_i
+    lassign [lindex $leaves $j] gone gone_net gone_registers count_j xl_j xh_j yl_j yh_j
+    foreach iterm $gone_registers {
+      $iterm disconnect
+      $iterm connect $kept_net
+    }
+    odb::dbInst_destroy $gone
+    odb::dbNet_destroy $gone_net
+    set registers [concat $kept_registers $gone_registers]
+    set x 0.0
+    set y 0.0
+    foreach iterm $registers {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    $kept setLocation [expr {round($x / [llength $registers])}] [expr {round($y / [llength $registers])}]
+    $kept setPlacementStatus PLACED
+    set leaves [lreplace $leaves $j $j]
+    set leaves [lreplace $leaves $i $i [list $kept $kept_net $registers [expr {$count_i + $count_j}] \
+      [expr {min($xl_i, $xl_j)}] [expr {max($xh_i, $xh_j)}] [expr {min($yl_i, $yl_j)}] [expr {max($yh_i, $yh_j)}]]]
+    incr pair_merges
+  }
+}
+utl::info FLW 845 "Leaf buffers merged in pairs under one parent: $pair_merges removed."
