@@ -401,12 +401,16 @@ left between branches (about 25) get a BUFx2 when they are stitched, and hold re
 sees the rest. The chain report lists these buffers for each chain.
 
 Once the tree is built, each chain is walked again leaf by leaf (flow/scripts/scan_reorder.tcl): the
-leaves in the order in which the first walk met them and the flip-flops of one leaf in their first
-order, a synchronizer's stages kept together. A chain keeps its flip-flops, its length and its
-inversions; the SI wiring is made again and the buffers that carried only scan data, the branch buffers
-among them, are removed, and the chain report is written again. On r33's layout 362 hold buffers at the
-tree stood in front of SI pins, on hops between leaves whose arrivals differed; after the reorder 22 did
-(runs/r34_tree_trials.rst).
+clock branches in the order in which the first walk met them, the leaves of a branch along a short path
+through their centres (nearest neighbour, then 2-opt) towards the next branch or the scan-out buffer,
+and within a leaf each next flip-flop the nearest to the last, a synchronizer's stages kept together. A
+chain keeps its flip-flops, its length and its inversions; the SI wiring is made again and the buffers
+that carried only scan data, the branch buffers among them, are removed, and the chain report is
+written again. On r33's layout 362 hold buffers at the tree stood in front of SI pins, on hops between
+leaves whose arrivals differed; taking the leaves in the first walk's order left 26 (run r34,
+runs/r34_tree_trials.rst) but 52,866 um of SI wire, and global routing added 122 slew buffers. The
+short path within each branch gives 34,464 um and 65 hold buffers at SI pins; one path over all leaves
+regardless of branch gave 32,020 um but 317 (runs/r35_clock_leaves.rst).
 
 Vt mix
 ------
@@ -587,7 +591,8 @@ trials of run r29 (runs/r29_recovery_trials.rst). The others are estimates.
        paths)
      - 200 to 300 cells estimated
      - Shift mode only
-     - Not done yet; the scan shift simulation would cover it
+     - In the flow since run r34 (flow/scripts/scan_reorder.tcl; order within a branch by a short
+       path since run r36); the scan shift simulation of the own checks covers the chains
    * - One write-data register for both sets (set A and set B each hold one)
      - 257 flip-flops, less the buffers of the longer nets
      - Longer nets from the fold unit to both set buses
@@ -603,7 +608,8 @@ trials of run r29 (runs/r29_recovery_trials.rst). The others are estimates.
        on the unshared levels)
      - Hold cells and clock power, not estimated
      - Less OCV charge on every path
-     - Not done yet
+     - Gates clustered two within 60 um since run r34; the leaf level of the small gated nets and
+       leaf pairs merged since run r36 (Clock tree below). Sign-off's clock, skew and slew checks
 
 Release 1.2 (run r33, runs/release_1_2.rst) placed 77,723 cells and drew 27.75 mW outside the SRAMs'
 estimate with the first five items: the power target is met and the cell target is missed by 1,723
@@ -878,6 +884,19 @@ ps and the mean insertion 20 ps lower at the tree step (runs/r34_tree_trials.rst
 gate stops the builder. SLVT clock buffers would take another 28 ps off but raise the tree's power by
 about 45%, and larger register clusters save about 230 buffers but bring leaf nets near the 60 ps
 clock-pin slew limit, so neither is used.
+
+The builder clusters the registers of a net only when it has more than 200 of them; below that it halves
+the net's region until a part holds fewer than 15 registers, so each gate of 124 registers (the SRAM read
+stages, the operand entries, the eq write) and the challenge port's 129 got 16 leaf buffers of about 8
+registers and 9 buffers above them. After the tree (flow/scripts/clock_leaf_merge.tcl), where every leaf
+buffer of such a gate hangs from a buffer with at most 32 registers below it within 40 um (width plus
+height), the leaf level is taken out and that buffer drives the registers; the gate's registers all lose
+one level, 16 to 19 ps at SS, which brings the SRAM read stages, late by 30 to 43 ps, nearer the
+registers' mean. Then, on every clock net, two leaf buffers of one parent become one at the centre of
+their registers while the pair holds at most 32 registers within 40 um, about the builder's largest
+clusters (30 within 50 um). On release 1.2's placement the two steps took 545 clock buffers out at the
+tree step, with no estimated clock-pin slew above 40 ps at SS and about the same hold repair
+(runs/r35_clock_leaves.rst).
 
 Input port buffers as delay cells: a data input's budget counts from the registers' mean arrival, early
 at FF, while its register's clock is timed late, so the stream and challenge data inputs each took two
