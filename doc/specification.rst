@@ -611,11 +611,14 @@ trials of run r29 (runs/r29_recovery_trials.rst). The others are estimates.
      - Gates clustered two within 60 um since run r34; the leaf level of the small gated nets and
        leaf pairs merged since run r36 (Clock tree below). Sign-off's clock, skew and slew checks
 
-Release 1.2 (run r33, runs/release_1_2.rst) placed 77,723 cells and drew 27.75 mW outside the SRAMs'
-estimate with the first five items: the power target is met and the cell target is missed by 1,723
-cells. The flow adds 10,289 cells to the 67,434 synthesized logic cells there, 6,157 of them repair
-buffers (5,779 from global placement) and 1,909 hold buffers, so the early port clock, the scan order
-and the tree work, which act on those, are what remains of the plan.
+The first release 1.2 run (r33, runs/r33_release_1_2.rst) placed 77,723 cells and drew 27.75 mW
+outside the SRAMs' estimate with the first five items: the power target was met and the cell target
+missed by 1,723 cells. The flow added 10,289 cells to the 67,434 synthesized logic cells there, 6,157
+of them repair buffers (5,779 from global placement) and 1,909 hold buffers. The scan order and the
+tree work, with the input port buffers as delay cells in place of the early port clock, act on those:
+release 1.2 (run r36, runs/release_1_2.rst) places 75,928 cells, with 797 clock buffers against 1,332
+and 793 hold buffers against 1,909, and draws 26.73 mW outside the SRAMs, from the same synthesized
+netlist and placement.
 
 Two synthesis settings were tried and rejected. ABC's area script gave 99,874 cells against 85,595.
 Mapping each flip-flop with the inversion on D, so that ABC folds it into the gate that drives the

@@ -339,7 +339,7 @@ One row per run that decided something. Figures at SS unless noted; slacks in ps
      - 77,753 placed
      - r32_eco_trial.rst
    * - r33
-     - e6e7bf1 from a clean checkout (release 1.2)
+     - e6e7bf1 from a clean checkout (first release 1.2 run)
      - make signoff: SIGNOFF PASS (28 groups), ``--release`` passed (29), own checks, views, pin access,
        footprint, flat timing (also with the wide chip branch) passed
      - +10.4 (sign-off; -16.5 before the ECO)
@@ -348,7 +348,7 @@ One row per run that decided something. Figures at SS unless noted; slacks in ps
      - 0
      - clean (routing and drc groups passed; seeds 1 to 4: 0 violations each)
      - 77,723 placed
-     - release_1_2.rst
+     - r33_release_1_2.rst
    * - r34
      - f9184e3 from a clean checkout
      - make signoff: SIGNOFF PASS (28 groups), own checks, views, pin access, footprint, flat timing
@@ -360,3 +360,25 @@ One row per run that decided something. Figures at SS unless noted; slacks in ps
      - clean (routing and drc groups passed)
      - 76,558 placed
      - r34_tree_trials.rst
+   * - r35
+     - bb5a38b from a clean checkout
+     - make signoff, stopped during placement when trial t_lm5 showed the leaf pair merge's saving
+     - (not reached)
+     - (not reached)
+     - (not reached)
+     - (not reached)
+     - (not reached)
+     - (not reached)
+     - r35_clock_leaves.rst
+   * - r36
+     - ca7d25d from a clean checkout (release 1.2)
+     - make signoff: SIGNOFF PASS (28 groups), own checks, views, pin access, footprint, flat timing
+       passed; ``--release`` passed (29 groups, also with nothing
+       pending), flat timing with the wide chip branch passed
+     - +14.0 (sign-off; -10.4 before the ECO)
+     - 0
+     - +6.6
+     - 0
+     - clean (routing and drc groups passed; seeds 1 to 4: 0 violations each)
+     - 75,928 placed
+     - release_1_2.rst

@@ -105,6 +105,13 @@ What the trials showed:
   40 um (width plus height), the closest pair first, on every clock net: 197 more buffers, five more
   hold buffers. No register's clock pin reads more than 40 ps of slew at SS on placement estimates in
   t_lm4 or t_lm5 (none above 40 ps in t_p either; r34's routed figure at TT was 45.8 ps).
+* With 40 registers within 50 um for both passes (t_lm6, not committed) the pair pass removed 352
+  leaf buffers instead of 197 and the step ended at 75,420 cells, but 232 clock pins read more than
+  40 ps of slew at SS on placement estimates and 13 more than 45 ps; r34's routed tree read 45.8 ps at
+  TT where its estimates stayed under 40, so that setting would come near the 60 ps limit. Not adopted.
+* Global route on t_lm5's tree step (``do-5_1_grt``, four threads) inserted 49 slew buffers in 22
+  nets (r34: 122 in 46), 97 setup repair buffers and 166 hold buffers (r34: 150), and ended at 75,887
+  cells (r34: 76,509).
 * A first version of the pair pass looped over the block's instances while it destroyed some and
   crashed on a destroyed one; the committed version lists the candidates by name first and looks each
   up again, and the first pass lists the gates before its loop (ca7d25d). Run r35's commit (bb5a38b)
@@ -122,4 +129,28 @@ Run r36
 -------
 
 ``make signoff`` with no variables from a clean clone of ca7d25d (t_lm5's flow), started at 16:20 on
-2026-12-28.
+2026-12-28, is release 1.2's run (runs/release_1_2.rst). Its tree step gave the same cells as t_lm5
+(75,575) and its global route the same as t_lm5's global route trial (75,887); the base layout came to
+the ECO with 75,896 cells, -10.4 ps setup at SS, and the ECO's one round ended clean with 75,937 (the
+ECO's own count; 75,928 as sign-off counts). SIGNOFF PASS (28 groups) with 75,928 placed cells, 26.73 mW
+outside the SRAMs, setup +14.0 ps, hold +6.6 ps, clock-pin slew 45.2 ps at TT and port-register skew
+27.5 ps.
+
+.. list-table:: Cells along the flow, r34 against r36 (counted as sign-off counts)
+   :header-rows: 1
+
+   * - Stage
+     - r34
+     - r36
+   * - Placement (3_place)
+     - 74,211
+     - 74,211
+   * - Clock tree step (4_1_cts)
+     - 76,099
+     - 75,575
+   * - Global route (5_1_grt)
+     - 76,509
+     - 75,887
+   * - Final, after the ECO
+     - 76,558
+     - 75,928
