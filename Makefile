@@ -31,8 +31,10 @@ mutants:
 coverage:
 	signoff run $(CONFIG) --only coverage --out build/signoff/coverage -j $(SIGNOFF_CORES)
 
-# proof that control mutant 90 changes no output of the fold unit under the sequencer's schedule
+# proofs: every copy of the M31 adders equals the sum modulo p, and control mutant 90 changes no output
+# of the fold unit under the sequencer's schedule
 formal:
+	tests/formal/reduction/prove.sh
 	tests/formal/mutant_90/prove.sh
 
 # flow stages
@@ -80,6 +82,7 @@ SIGNOFF_OUT := build/signoff/culcairn_scu
 SDC := flow/constraints/culcairn_scu.sdc
 SPEF_SLOW := $(SIGNOFF_OUT)/parasitics/SS.spef
 SPEF_FAST := $(SIGNOFF_OUT)/parasitics/FF.spef
+SPEF_TYPICAL := $(SIGNOFF_OUT)/parasitics/TT.spef
 
 own:
 	python3 scripts/loop_report.py $(FINAL_ODB) $(SDC) --spef-slow $(SPEF_SLOW) --spef-fast $(SPEF_FAST) \
@@ -87,6 +90,7 @@ own:
 	openroad -python -no_splash -exit scripts/vt_mix.py $(FINAL_ODB)
 	openroad -python -no_splash -exit scripts/utilization.py $(FINAL_ODB)
 	CLOCK_DB=$(FINAL_ODB) CLOCK_SDC=$(SDC) CLOCK_SPEF_SLOW=$(SPEF_SLOW) CLOCK_SPEF_FAST=$(SPEF_FAST) \
+	    CLOCK_SPEF_TYPICAL=$(SPEF_TYPICAL) \
 	    openroad -no_init -no_splash -exit scripts/clock_report.tcl
 	scripts/xprop_sim.sh
 	python3 tests/scan/scan_shift.py $(FINAL_ODB) $(FLOW_REPORTS)/scan_chains.rpt

@@ -250,13 +250,19 @@ change or for a new test.
      - Random operands almost never give a sum of p, zero or base-field operands, or a zero real part
      - moderate
      - Directed operands in a test case
-     - Open: the layer cases hold 0, 1, 2, p - 2, p - 1, 2^30 and 2^30 - 1 as values, not as pairs
-       with a sum of p
+     - The layer cases layer8 and layer2 hold directed groups of children (tests/cases, Directed
+       children): sibling numerators n and -n, whose BUILD numerator adds x and p - x; equal neighbours,
+       whose fold and extrapolation subtract a value from itself; pr = -lambda qr, whose PROVE mixing
+       add is a sum of p at every point; zero numerators; base-field operands; zero real parts. The
+       model's test_directed_children checks that the files hold them and failed on vectors written
+       without them. The bench passed on them (RTL); mutants, coverage and gate-level simulation on
+       run r36's netlist are in the README
    * - K6
      - The reduction's canonical add gives p for the pair (p, p)
      - minor
      - The reduction maps (p, p) to 0 (reduce_pair, as in release 1.1)
-     - Open: no assertion on the pair
+     - tests/formal/reduction proves each copy of reduce_pair canonical for every pair of rows, (p, p)
+       included, and fails on a copy without the case (make formal)
    * - K7
      - The term row did not say where -m is formed
      - minor

@@ -33,6 +33,69 @@ def random_challenge(rng):
             return element
 
 
+def negate(element):
+    return model.qm31_sub(model.ZERO, element)
+
+
+def directed_children(children, k, mixing, rng):
+    """Overwrites groups of four children (entries 2x and 2x + 1 of each bank) with operands that random
+    values almost never give: sums of p in BUILD, in PROVE's mixing add and in the fold's difference,
+    zero and base-field operands, and zero real parts. Returns the group kinds for the README's table."""
+    kinds = []
+
+    def field():
+        return rng.randrange(1, model.P)
+
+    def nonzero():
+        return random_nonzero(rng)
+
+    for x in range(len(children) // 4):
+        kind = DIRECTED_GROUPS[k][x] if x < len(DIRECTED_GROUPS[k]) else None
+        if kind is None:
+            continue
+        group = list(children[4 * x : 4 * x + 4])
+        if kind == "negated sibling":
+            # child 2j + 1 = (-n, d) beside 2j = (n, d): BUILD's n d + (-n) d adds x and p - x in each coordinate
+            for j in (0, 2):
+                numerator, denominator = nonzero(), nonzero()
+                group[j] = (numerator, denominator)
+                group[j + 1] = (negate(numerator), denominator)
+        elif kind == "equal neighbours":
+            # entry 2x + 1 equal to entry 2x in every bank: the fold's and the extrapolation's
+            # difference is a value less itself
+            group[2], group[3] = group[0], group[1]
+        elif kind == "zero numerators":
+            group = [(model.ZERO, nonzero()) for _ in range(4)]
+        elif kind == "base field":
+            group = [((field(), 0, 0, 0), (field(), 0, 0, 0)) for _ in range(4)]
+        elif kind == "zero real part":
+            group = [((0, field(), field(), field()), (0, field(), field(), field())) for _ in range(4)]
+        elif kind == "mixing cancels":
+            # pr = -lambda qr at both entries, so PROVE's pr + lambda qr is a sum of p at every point t
+            for child in (1, 3):
+                denominator = nonzero()
+                group[child] = (negate(model.qm31_mul(mixing, denominator)), denominator)
+        elif kind == "negated and equal":
+            numerator, denominator = nonzero(), nonzero()
+            group = [(numerator, denominator), (negate(numerator), denominator)] * 2
+        else:
+            raise ValueError(kind)
+        children[4 * x : 4 * x + 4] = group
+        kinds.append((x, kind))
+    return kinds
+
+
+# Directed groups of four children by layer case, in the order of x; the remaining groups stay random.
+# layer1 (one group) stays wholly random.
+DIRECTED_KINDS = ("negated sibling", "equal neighbours", "zero numerators", "base field", "zero real part",
+                  "mixing cancels", "negated and equal")
+DIRECTED_GROUPS = {
+    8: [kind for kind in DIRECTED_KINDS for _ in range(4)],
+    2: ["negated sibling", "mixing cancels"],
+    1: [],
+}
+
+
 def hex_lines(values, bits):
     digits = (bits + 3) // 4
     return [HEADER] + [f"{value:0{digits}x}" for value in values]
@@ -41,9 +104,11 @@ def hex_lines(values, bits):
 def layer_case(name, k):
     rng = random.Random(f"culcairn-scu-{name}")
     children = [(random_element(rng), random_nonzero(rng)) for _ in range(2 << k)]
-    load = [model.pack_beat(numerator, denominator) for numerator, denominator in children]
     eq_words = [model.pack_word(random_challenge(rng)) for _ in range(k + 1)]
     challenge_words = [model.pack_word(random_challenge(rng)) for _ in range(k + 1)]
+    # directed children from a generator of their own, so that the random draws above stay as they were
+    directed_children(children, k, model.unpack_word(challenge_words[0]), random.Random(f"culcairn-scu-{name}-directed"))
+    load = [model.pack_beat(numerator, denominator) for numerator, denominator in children]
 
     # BUILD after LOAD
     core = model.Core()

@@ -437,6 +437,44 @@ class VectorTest(unittest.TestCase):
             eq_end = multilinear([mul(weight, eq_weight(point, x)) for x in range(1 << k)], challenges)
             self.assertEqual(term(eq_end, pl, pr, ql, qr, mixing), claim)
 
+    def directed_findings(self, name, k):
+        """What the layer case's load.hex holds in each directed group, read with integer arithmetic."""
+        load, _ = self.read_hex(CASES / name / "load.hex")
+        chal, _ = self.read_hex(CASES / name / "chal.hex")
+        mixing = model.unpack_word(chal[0])
+        children = [model.unpack_beat(beat) for beat in load]
+        zero = model.ZERO
+        missing = []
+        for x, kind in enumerate(make_vectors.DIRECTED_GROUPS[k]):
+            group = children[4 * x : 4 * x + 4]
+            if kind in ("negated sibling", "negated and equal"):
+                # BUILD adds n d and (-n) d: canonical x and p - x in some coordinate
+                held = all(a != zero and add(a, b) == zero and d == e and any(c != 0 for c in mul(a, e))
+                           for (a, d), (b, e) in ((group[0], group[1]), (group[2], group[3])))
+                if kind == "negated and equal":
+                    held = held and group[2:] == group[:2]
+            elif kind == "equal neighbours":
+                held = group[2:] == group[:2]
+            elif kind == "zero numerators":
+                held = all(n == zero and d != zero for n, d in group)
+            elif kind == "base field":
+                held = all(n[1:] == (0, 0, 0) and d[1:] == (0, 0, 0) and n[0] and d[0] for n, d in group)
+            elif kind == "zero real part":
+                held = all(n[0] == 0 and d[0] == 0 and any(n[1:]) and any(d[1:]) for n, d in group)
+            elif kind == "mixing cancels":
+                held = all(add(n, mul(mixing, d)) == zero and n != zero for n, d in (group[1], group[3]))
+            else:
+                held = False
+            if not held:
+                missing.append(f"{name} group {x}: {kind}")
+        return missing
+
+    def test_directed_children(self):
+        # Each layer case holds the directed groups that make_vectors.py lists for it
+        for name, k in make_vectors.LAYER_SIZES.items():
+            self.assertEqual(self.directed_findings(name, k), [])
+        self.assertEqual(len(make_vectors.DIRECTED_GROUPS[8]), 28)
+
     def test_multiply_file(self):
         values, widths = self.read_hex(CASES / "arith" / "mul.hex")
         self.assertEqual(len(values), 64)

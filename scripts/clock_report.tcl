@@ -1,11 +1,11 @@
-# Clock insertion delay, skew and clock-tree slew in every mode and at both corners
+# Clock insertion delay, skew and clock-tree slew in every mode and at the slow, typical and fast corners
 set modes [expr {[info exists ::env(CLOCK_MODES)] ? $::env(CLOCK_MODES) : "func shift"}]
 
 # One session for each mode and corner, as sign-off times them
 if {![info exists ::env(CLOCK_CORNER)]} {
   set failed 0
   foreach mode $modes {
-    foreach corner {slow fast} {
+    foreach corner {slow typical fast} {
       set ::env(SIGNOFF_MODE) $mode
       set ::env(CLOCK_CORNER) $corner
       set status [catch {exec openroad -no_init -no_splash -threads 2 -exit [info script] 2>@1} output]
@@ -36,9 +36,9 @@ foreach path [list $::env(CLOCK_DB) $::env(CLOCK_SDC) $spef] {
   }
 }
 
-# Libraries, the platform's WC or BC list with the SRAM
+# Libraries, the platform's WC, TT or BC list with the SRAM
 # The session takes its units from the first library, and the SRAM's view is in ns and pF, so it comes last
-set tag [dict get {slow SS fast FF} $corner]
+set tag [dict get {slow SS typical TT fast FF} $corner]
 foreach flavour {L R SL} {
   foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
     read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}VT_${tag}_nldm_$release.lib.gz

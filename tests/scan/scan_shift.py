@@ -62,6 +62,9 @@ if header is None:
     fail(f"no module {args.top} in {args.netlist}")
 ports = re.findall(r"^\s*(input|output)\s*(?:\[(\d+):(\d+)\])?\s*(\w+)\s*;", header.group(2), re.M)
 driven = {"clk", "pclk", "rst_n", "presetn", "scan_en", "scan_mode", "scan_in", "scan_out"}
+# the core's handshake outputs, read in scan mode against the registers behind them
+handshakes = {"s_axis_tready", "m_axis_tvalid", "tr_chal_ready", "tr_msg_valid"}
+driven |= handshakes
 if not driven <= {name for _, _, _, name in ports}:
     fail(f"{args.top} lacks one of {sorted(driven)}")
 connections = []
@@ -73,6 +76,21 @@ for direction, high, low, name in ports:
     else:
         connections.append(f".{name}()")
 (args.work / "scan_shift_ports.svh").write_text(",\n".join(connections) + "\n")
+
+# Registers behind the handshake outputs (specification, Clocks, resets and modes): each output is its
+# register ANDed with the domain's state, the stream outputs with the synchronizer's second stage
+# (released) and the transcript outputs with the inverse of the internal reset, which follows rst_n in
+# scan mode. SDFH has only QN.
+behind = {"loader_ready": "u_loader/ready", "drainer_valid": "u_drainer/out_valid",
+          "challenge_ready": "u_challenge/ready", "message_valid": "u_round_sum/message_valid",
+          "released": "u_reset_sync_core/released"}
+references = []
+for wire, register in behind.items():
+    found = re.findall(r"^\s*SDFH\w+\s+(\\" + re.escape(register) + r"\$\S*)\s*\(", netlist, re.M)
+    if len(found) != 1:
+        fail(f"{len(found)} scan flip-flops named {register} in {args.netlist}, expected one")
+    references.append(f"wire {wire} = !dut.{found[0]} .QN;")
+(args.work / "scan_shift_capture.svh").write_text("\n".join(references) + "\n")
 
 longest = max(length for length, _ in chains.values())
 cases = "\n".join(f"      {i}: return {chains[i][0]};" for i in range(8))
@@ -130,8 +148,19 @@ if build.returncode != 0:
 run = subprocess.run(["vvp", "-n", str(args.work / "scan_shift.vvp")], capture_output=True, text=True)
 print(run.stdout, end="")
 results = re.findall(r"^chain (\d+): (\d+) flops, (\d+) bits checked, (\d+) errors$", run.stdout, re.M)
-if run.returncode != 0 or len(results) != 8:
+captures = re.findall(r"^capture (\w+): (\d+) checks, (\d+) errors, (\d+) high, (\d+) low, (\d+) high in port reset$",
+                      run.stdout, re.M)
+if run.returncode != 0 or len(results) != 8 or sorted(name for name, *_ in captures) != sorted(handshakes):
     fail(f"simulation did not finish: {run.stderr.strip()[-300:]}")
 passed = sum(1 for _, _, checked, errors in results if int(checked) > 0 and int(errors) == 0)
 print(f"scan: {passed} passed, {8 - passed} failed")
-sys.exit(0 if passed == 8 else 1)
+# each output must match its formula in every check and be seen both high and low; a stream output
+# must also be seen high while rst_n is low, since it follows released and not the port
+capture_passed = 0
+for name, checks, errors, high, low, high_in_reset in captures:
+    stream = name in ("s_axis_tready", "m_axis_tvalid")
+    good = int(checks) > 0 and int(errors) == 0 and int(high) > 0 and int(low) > 0
+    good = good and (int(high_in_reset) > 0 if stream else int(high_in_reset) == 0)
+    capture_passed += good
+print(f"scan capture: {capture_passed} passed, {4 - capture_passed} failed")
+sys.exit(0 if passed == 8 and capture_passed == 4 else 1)

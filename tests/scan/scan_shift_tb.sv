@@ -1,4 +1,5 @@
-// Scan shift through every chain of a netlist at the 100 MHz shift clock
+// Scan shift through every chain of a netlist at the 100 MHz shift clock, and the core's handshake
+// outputs in scan mode against the registers behind them
 `timescale 1ns / 1ps
 
 module scan_shift_tb;
@@ -13,10 +14,17 @@ module scan_shift_tb;
   logic       scan_mode = 1'b1;
   logic [7:0] scan_in = '0;
   logic [7:0] scan_out;
+  logic       s_axis_tready;
+  logic       m_axis_tvalid;
+  logic       tr_chal_ready;
+  logic       tr_msg_valid;
 
   culcairn_scu dut (
     `include "scan_shift_ports.svh"
   );
+
+  // register values read from the netlist's flip-flops
+  `include "scan_shift_capture.svh"
 
   // both clocks at the shift period, edges aligned
   always #5 clk = !clk;
@@ -27,10 +35,53 @@ module scan_shift_tb;
   int     errors [CHAINS];
   integer seed = SEED;
 
+  // Handshake outputs in scan mode (specification, Clocks, resets and modes): the stream outputs are
+  // their register ANDed with released, the synchronizer's second stage, which the chain sets; the
+  // transcript outputs are their register ANDed with the inverse of the internal reset, which follows
+  // rst_n in scan mode. Each is read with rst_n low and high once the chains hold random bits.
+  string  names [4] = '{"s_axis_tready", "m_axis_tvalid", "tr_chal_ready", "tr_msg_valid"};
+  int     capture_checks [4];
+  int     capture_errors [4];
+  int     capture_high [4];
+  int     capture_low [4];
+  int     capture_high_in_reset [4];
+
+  task automatic check_handshakes();
+    logic seen [4];
+    logic expected [4];
+    for (int port_reset = 1; port_reset >= 0; port_reset--) begin
+      rst_n = !port_reset;
+      #0.5;
+      seen = '{s_axis_tready, m_axis_tvalid, tr_chal_ready, tr_msg_valid};
+      expected = '{loader_ready & released, drainer_valid & released, challenge_ready & rst_n,
+                   message_valid & rst_n};
+      for (int i = 0; i < 4; i++) begin
+        capture_checks[i]++;
+        if (seen[i] !== expected[i]) begin
+          if (capture_errors[i] < 4)
+            $display("capture %s at %0t: %b, expected %b (rst_n %b, released %b)", names[i], $time, seen[i],
+                     expected[i], rst_n, released);
+          capture_errors[i]++;
+        end
+        if (seen[i] === 1'b1) begin
+          capture_high[i]++;
+          if (port_reset)
+            capture_high_in_reset[i]++;
+        end
+        if (seen[i] === 1'b0)
+          capture_low[i]++;
+      end
+    end
+    rst_n = 1'b1;
+  endtask
+
   // a bit applied before rising edge e leaves the chain before edge e + length
   initial begin
     for (int cycle = 0; cycle < CYCLES; cycle++) begin
       @(negedge clk);
+      // every flip-flop holds a random bit once the longest chain is full
+      if (cycle >= CYCLES / 2)
+        check_handshakes();
       for (int i = 0; i < CHAINS; i++) begin
         if (cycle >= chain_length(i)) begin
           checked[i]++;
@@ -49,6 +100,10 @@ module scan_shift_tb;
 
     for (int i = 0; i < CHAINS; i++) begin
       $display("chain %0d: %0d flops, %0d bits checked, %0d errors", i, chain_length(i), checked[i], errors[i]);
+    end
+    for (int i = 0; i < 4; i++) begin
+      $display("capture %s: %0d checks, %0d errors, %0d high, %0d low, %0d high in port reset", names[i],
+               capture_checks[i], capture_errors[i], capture_high[i], capture_low[i], capture_high_in_reset[i]);
     end
     $finish;
   end
