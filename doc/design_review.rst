@@ -157,14 +157,16 @@ outline.
      - serious
      - The west pins stand on the west edge above the notch line, below set A; the vertical pair is
        MX above R0 (north edges together); R0 above MX and MY|R0 are not used
-     - Pin access check on the three abutted pairs (open)
+     - Pin access check on the three abutted pairs: passed on the views of runs r28 (release 1.1)
+       and r36 (release 1.2)
    * - G3
      - The rule for a copy's corner in the chip does not say from which origin, whether it can meet the
        site grid, or which row orientation a copy starts with
      - moderate
      - The section gives the corners x = 0.324 + 0.432i and y = 1.620 + 2.160j um from a core origin on
        the 0.432 and 2.16 um grid, the lowest row R0, and VDD on M9 10.8 um east of the corner
-     - Pin access check places its copies on those corners (open)
+     - Pin access check places its copies on those corners and stops on a corner off the grid
+       (runs/pin_access_1_1.rst); passed on r28's and r36's views
    * - G4
      - The mirror argument holds only for a pin centred on its track
      - moderate
@@ -188,7 +190,8 @@ outline.
        tracks as the kit lines them up
      - minor
      - The M5 and M6 cross tracks move with the M5 tracks; the M4 cross tracks stay on M3's
-     - Routing of the first run (open)
+     - Sign-off's routing check passed on run r23, the first on the new outline, and on the release
+       runs r28 and r36 (r36: 0 violations, 0 shorts, 0 opens)
    * - G8
      - The die is 4,230 M4 pitches but 9.4 M8 strap pitches tall, so the M8 mesh does not continue
        across stacked copies
@@ -228,7 +231,8 @@ change or for a new test.
      - The text names the path. Passes 2 and 3 form their sums from the lane's next operand register.
        The fallback is to form pass 1's sums in the operand unit's second stage
      - Trial r29c: -75.5 ps at the lane's sums_now[58] before repair at the tree, +18.4 ps after it.
-       Routed timing open
+       Routed: +29.8 ps at sums_now[22] in run r36's final database at SS with sign-off's parasitics
+       (worst of the 62 sum bits; sign-off's setup passed)
    * - K2
      - A sum register read as a stage of its own adds a cycle to the product and the fold latency, and
        breaks the EQ cycle count
@@ -239,7 +243,8 @@ change or for a new test.
      - Rows gains a level of carry-save adders (five against four), and the text gave no depth
      - moderate
      - Levels per stage given; Parts keeps four
-     - Trial r29c at the tree; routed timing open
+     - Trial r29c at the tree. Routed: the Rows stage's 279 registers (partial) have +87.2 ps at SS in
+       run r36's final database with sign-off's parasitics
    * - K4
      - A sum of exactly p (x = (1, p - 1)) is not made canonical by a select mutant, and the product is
        unchanged, so such a mutant survives
