@@ -44,8 +44,50 @@ mean, so the synchronizer's register became the extreme.
 
 In r36 the earliest port registers are the challenge port's (u_challenge/port_data, -22.4 ps), so a
 change that brought the synchronizer's register to the mean would leave the figure at about 22 ps.
-No change was made: the figure is within its limit, and the branch's load is the tree builder's
-geometric split of the sinks, which the flow does not set.
+The branch's load is the tree builder's geometric split of the sinks, which the flow does not set.
+
+Trial: the branch split in two
+------------------------------
+
+flow/scripts/clock_branch_split.tcl, sourced after the leaf steps at the tree stage, gives a clock
+buffer that drives 12 or more clock buffers (and nothing else) a second buffer on its input net, and
+splits the loads at the median along the longer side of their box. Trial t14 copied r36's results up to
+the placement into a folder of its own and ran the flow's clock tree step alone (``do-4_1_cts``, six
+threads, 458 s) from a clone of 1967147 with the script added. Three nets were split::
+
+   [INFO FLW-0846] Clock branch clknet_2_2_0_u_fold\/addend_clk: 12 buffers split 6 and 6, new buffer clkbuf_split_0.
+   [INFO FLW-0846] Clock branch clknet_3_2_0_clk_regs: 18 buffers split 9 and 9, new buffer clkbuf_split_1.
+   [INFO FLW-0846] Clock branch clknet_3_2__leaf_g_lane\[0\].u_lane\/lane_clock: 12 buffers split 6 and 6, new buffer clkbuf_split_2.
+
+port_skew.tcl on the tree step's database, wires estimated, against r36's tree step:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree step
+     - r36
+     - t14
+   * - clk registers' mean, min, max (ps)
+     - 362.7, 307.6, 439.7
+     - 362.7, 308.3, 440.3
+   * - Port-register skew
+     - 22.3 ps, u_reset_sync_core/released
+     - 18.4 ps, u_loader/port_data (s_axis)
+   * - u_reset_sync_core/released from the mean
+     - +22.3 ps
+     - +9.1 ps
+   * - Worst setup before repair at the tree, after it
+     - -66.1 ps, +20.0 ps
+     - -71.3 ps, +20.0 ps
+   * - Cells at the tree step; clock, hold, repair buffers
+     - 75,575; 733, 595, 5,920
+     - 75,554; 736, 568, 5,920
+
+The split takes the synchronizer's register to the branch's mean and lowers the port-register skew by
+3.9 ps at the tree step; the latest and earliest registers of the tree lie elsewhere, so the clock
+skew is unchanged. Setup before repair at the tree starts 5.2 ps worse (u_operand/b_value[87] in both)
+and ends at the same margin. The flow sources the script from the commit that adds this section, and
+run r38 is its first whole run (runs/index.rst).
 
 Report lines
 ------------
