@@ -904,13 +904,11 @@ tree step, with no estimated clock-pin slew above 40 ps at SS and about the same
 The builder's halving can also leave one branch buffer over a dense part of the die with many leaves on
 a long net: in run r36 the register tree's level-3 buffer at the west edge drove 18 leaf buffers (384
 registers) with up to 84 ps of slew at its far leaves, which set the port-register skew
-(runs/port_skew_1_2.rst). After the leaf steps (flow/scripts/clock_branch_split.tcl), a clock buffer
-that drives only clock buffers, 12 or more of them, gets a second buffer of its cell on the same input
-net; the loads are split at the median along the longer side of their box, and each buffer stands at
-the centre of its half. On r36's placement three nets were split (that branch, one of the fold unit's
-addend tree and one of the lane's), and at the tree step the synchronizer's register came from 22.3 to
-9.1 ps after the mean, the port-register skew from 22.3 to 18.4 ps, with 27 fewer hold buffers and 21
-fewer cells.
+(runs/port_skew_1_2.rst). Splitting such a branch in two (runs/port_skew_1_2/clock_branch_split.tcl)
+brought the port-register skew from 26.5 ps (run r37) to 24.2 ps in run r38, but r38 failed sign-off's
+clock slew check on a merged leaf net that the split did not touch (73.2 ps at TT against 60 ps), whose
+route came out with 2.16 kOhm from its buffer to the farthest register against 1.41 kOhm in r36 and r37.
+The split is not in the flow: the merged leaves need slew margin in the routed layout first.
 
 Input port buffers as delay cells: a data input's budget counts from the registers' mean arrival, early
 at FF, while its register's clock is timed late, so the stream and challenge data inputs each took two

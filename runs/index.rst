@@ -382,3 +382,25 @@ One row per run that decided something. Figures at SS unless noted; slacks in ps
      - clean (routing and drc groups passed; seeds 1 to 4: 0 violations each)
      - 75,928 placed
      - release_1_2.rst
+   * - r37
+     - ae30ad1 from a clean checkout (release 1.2's flow, new tests)
+     - make signoff, exit status 0 in 2 h 16 min: SIGNOFF PASS (28 groups), own checks (scan capture
+       4 of 4), views, pin access, footprint and flat timing passed; detailed routing not equal to r36's
+     - +13.2 (sign-off; -10.0 before the ECO)
+     - 0
+     - +6.6
+     - 0
+     - clean (routing and drc groups passed)
+     - 75,920 placed
+     - README (Status), runs/port_skew_1_2.rst
+   * - r38
+     - f2ada14 from a clean checkout (clock branch split)
+     - make signoff: SIGNOFF FAIL, clocks group (clock-pin slew 73.2 ps at TT on a merged leaf net, limit
+       60); port-register skew 24.2 ps; the split taken out of the flow after it
+     - +3.6 (sign-off; -6.7 before the ECO)
+     - 0
+     - +5.3
+     - 0
+     - clean (routing and drc groups passed)
+     - 75,942 placed
+     - runs/port_skew_1_2.rst

@@ -49,7 +49,7 @@ The branch's load is the tree builder's geometric split of the sinks, which the 
 Trial: the branch split in two
 ------------------------------
 
-flow/scripts/clock_branch_split.tcl, sourced after the leaf steps at the tree stage, gives a clock
+runs/port_skew_1_2/clock_branch_split.tcl, sourced after the leaf steps at the tree stage, gives a clock
 buffer that drives 12 or more clock buffers (and nothing else) a second buffer on its input net, and
 splits the loads at the median along the longer side of their box. Trial t14 copied r36's results up to
 the placement into a folder of its own and ran the flow's clock tree step alone (``do-4_1_cts``, six
@@ -86,8 +86,18 @@ port_skew.tcl on the tree step's database, wires estimated, against r36's tree s
 The split takes the synchronizer's register to the branch's mean and lowers the port-register skew by
 3.9 ps at the tree step; the latest and earliest registers of the tree lie elsewhere, so the clock
 skew is unchanged. Setup before repair at the tree starts 5.2 ps worse (u_operand/b_value[87] in both)
-and ends at the same margin. The flow sources the script from the commit that adds this section, and
-run r38 is its first whole run (runs/index.rst).
+and ends at the same margin. Commit f2ada14 put the script into the flow, and run r38 (``make signoff`` from a clean
+checkout of f2ada14) was its first whole run. Sign-off's port-register skew came to 24.2 ps, set now by
+the earliest register (u_challenge/port_data[9], 24.2 ps before the mean), against 26.5 ps in r37 and
+27.5 ps in r36, which do not have the split. But r38 failed sign-off's clocks group: 14 clock pins of
+the merged leaf net clknet_leaf_13_u_drainer/entry_clk[7] (32 registers) had up to 73.2 ps of slew at
+TT against the limit of 60 ps (r36: 45.2 ps, r37: 44.8 ps, at the same register). The split did not
+touch that net. Its extracted RC tree (sign-off's SS.spef, net ``*23693``) holds about the same wire in all
+three runs (15.2 to 15.4 fF and 4.5 to 4.6 kOhm of resistance in each; runs/port_skew_1_2/rpath.py), but the router joined its registers differently:
+the path from the leaf buffer to the farthest register has 2,158 Ohm in r38 against 1,406 Ohm in r36
+and r37. The next commit took the script out of the flow again; it stays here as the trial's script.
+Before it goes back in, the merged leaves need margin against the 60 ps limit in the routed layout,
+which the flow does not check: no clock-path transition limit reaches its repairs.
 
 Report lines
 ------------

@@ -7,7 +7,6 @@ source $::env(SCU_SDC)
 
 # Leaf level of the small gated clock nets taken out
 source $::env(SCU_FLOW_DIR)/scripts/clock_leaf_merge.tcl
-source $::env(SCU_FLOW_DIR)/scripts/clock_branch_split.tcl
 estimate_parasitics -placement
 
 # Rising clock arrival at a pin, in ps, after a timing update

@@ -1,4 +1,5 @@
-# Wide branch nets of the built tree split in two
+# Wide branch nets of the built tree split in two (trial t14 and run r38; not in the flow, runs/port_skew_1_2.rst)
+# It was sourced in flow/scripts/cts_repair.tcl after clock_leaf_merge.tcl.
 # The tree builder splits the sinks' region geometrically, so a dense part of the die can leave one
 # branch buffer driving many leaf buffers over a long net: on run r36 the register tree's level-3 buffer
 # at the west edge drove 18 leaves (384 registers) over 36 x 17 um with 56 ps of output slew and up to
