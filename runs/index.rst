@@ -395,8 +395,9 @@ One row per run that decided something. Figures at SS unless noted; slacks in ps
      - README (Status), runs/port_skew_1_2.rst
    * - r38
      - f2ada14 from a clean checkout (clock branch split)
-     - make signoff: SIGNOFF FAIL, clocks group (clock-pin slew 73.2 ps at TT on a merged leaf net, limit
-       60); port-register skew 24.2 ps; the split taken out of the flow after it
+     - make signoff, exit status 2: SIGNOFF FAIL, clocks group (clock-pin slew 73.2 ps at TT on a merged
+       leaf net, limit 60); own checks, views, pin access, footprint and flat timing passed (the own clock
+       report has no clock-pin limit); port-register skew 24.2 ps; the split taken out of the flow after it
      - +3.6 (sign-off; -6.7 before the ECO)
      - 0
      - +5.3
