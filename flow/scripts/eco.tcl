@@ -195,6 +195,133 @@ foreach net [$block getNets] {
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
+# Clock nets with too little slew margin split
+# Sign-off limits the slew at every clock pin at TT (60 ps), and no repair of the flow sees that limit,
+# since the tree's nets are held. The merged leaf nets carry up to 32 registers, and how the router joins
+# them sets their far pins' slew: the same leaf net of 32 registers (clknet_leaf_13_u_drainer/entry_clk[7])
+# read 45.2 ps at TT and 50.8 ps at SS in run r36, and 73.2 ps at TT and 76.5 ps at SS in run r38, whose
+# route had 2,158 Ohm to its farthest register against 1,406 Ohm for about the same wire. On the worst
+# nets the flow's extraction at SS read the same slews as sign-off's at SS, and each of the 11,907
+# register clock pins read less at TT than at SS in r36, r37 and r38 (0.62 to 0.96 times, sign-off's
+# extractions). So the setup step measures each clock net's register pins at SS, and a
+# net with a pin above SCU_ECO_CLOCK_SLEW ps gets a second driver: a copy of its buffer on the same input
+# net, beside the half of its registers farther from the buffer (halved along the wider side of their
+# box), which then hang on the copy. Both halves keep their number of buffer levels, and the hold step
+# routes the three nets again (the copy's input net, the old and the new net).
+proc clock_pin_slew {iterm} {
+  set pin [get_pins -quiet [$iterm getName]]
+  if {[llength $pin] != 1} {
+    error "ECO: the timer has no pin [$iterm getName]"
+  }
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+proc is_register_clock {iterm} {
+  set master [[$iterm getInst] getMaster]
+  return [expr {[$iterm isInputSignal] && [$master isSequential] && ![$master isBlock]
+    && ![string match ICG* [$master getName]]}]
+}
+proc item_centre {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+if {$step eq "setup"} {
+  set clock_slew_limit $::env(SCU_ECO_CLOCK_SLEW)
+  set splits {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+      continue
+    }
+    set registers {}
+    set others 0
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[is_register_clock $iterm]} {
+        lappend registers $iterm
+        set worst [expr {max($worst, [clock_pin_slew $iterm])}]
+      } else {
+        incr others
+      }
+    }
+    if {$worst <= $clock_slew_limit} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$others || [llength $registers] < 2 || $driver eq "NULL"
+        || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      puts [format "ECO clock net %s: %.1f ps at SS over %.1f, not split (it drives %d registers and %d other pins)" \
+        [$net getName] $worst $clock_slew_limit [llength $registers] $others]
+      continue
+    }
+    lappend splits [list $net [$driver getInst] $registers $worst]
+  }
+  set split_count 0
+  set split_nets {}
+  foreach split $splits {
+    lassign $split net buffer registers worst
+    # halves along the wider side of the registers' box
+    set points [lmap iterm $registers {list $iterm {*}[item_centre $iterm]}]
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+      >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set points [lsort -integer -index $axis $points]
+    set middle [expr {[llength $points] / 2}]
+    set halves [list [lrange $points 0 [expr {$middle - 1}]] [lrange $points $middle end]]
+    set buffer_box [$buffer getBBox]
+    set buffer_x [expr {([$buffer_box xMin] + [$buffer_box xMax]) / 2}]
+    set buffer_y [expr {([$buffer_box yMin] + [$buffer_box yMax]) / 2}]
+    set centres {}
+    set distances {}
+    foreach half $halves {
+      set x [expr {round(double([tcl::mathop::+ {*}[lmap point $half {lindex $point 1}]]) / [llength $half])}]
+      set y [expr {round(double([tcl::mathop::+ {*}[lmap point $half {lindex $point 2}]]) / [llength $half])}]
+      lappend centres [list $x $y]
+      lappend distances [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
+    }
+    set far [expr {[lindex $distances 1] > [lindex $distances 0] ? 1 : 0}]
+    # the copy, named after the first free index
+    set index 0
+    while {[$block findInst clkbuf_eco_split_$index] ne "NULL" || [$block findNet clknet_eco_split_$index] ne "NULL"} {
+      incr index
+    }
+    set copy [odb::dbInst_create $block [$buffer getMaster] clkbuf_eco_split_$index]
+    set copy_net [odb::dbNet_create $block clknet_eco_split_$index]
+    $copy_net setSigType CLOCK
+    set input_net [[$buffer findITerm A] getNet]
+    [$copy findITerm A] connect $input_net
+    [$copy findITerm Y] connect $copy_net
+    foreach point [lindex $halves $far] {
+      set iterm [lindex $point 0]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    lassign [lindex $centres $far] x y
+    set master [$copy getMaster]
+    $copy setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $copy setPlacementStatus PLACED
+    lappend split_nets $input_net $net $copy_net
+    incr split_count
+    puts [format "ECO clock net %s: %.1f ps at SS over %.1f, %d of its %d registers moved to %s at (%.1f, %.1f) um" \
+      [$net getName] $worst $clock_slew_limit [llength [lindex $halves $far]] [llength $registers] [$copy getName] \
+      [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]]
+  }
+  # Cells and nets made in the database directly leave the estimates out of step (EST-0104), so the
+  # parasitics are set up again as above, and the three nets of each split, whose SPEF entries still
+  # hold the old wires, are estimated from placement, as the hold step does for every changed net.
+  if {$split_count} {
+    estimate_parasitics -placement
+    read_spef $spef
+    foreach changed $split_nets {
+      est::estimate_parasitic_net [get_nets -quiet [$changed getName]]
+    }
+    sta::delays_invalid
+  }
+  puts "ECO clock nets split for slew: $split_count of [llength $splits] over $clock_slew_limit ps at SS"
+}
+
 # Clock nets held
 # The repair would otherwise buffer or rewire the tree's nets, whose latencies it cannot judge. Cells on
 # the tree stay free, since a cell that may not be touched also refuses a buffer ahead of its data pins
@@ -426,18 +553,26 @@ proc wire_shapes {wire} {
   rename $decoder ""
   return $shapes
 }
-set clock_wires {}
+# A clock net that the setup step split is routed again with the changed nets; every other one keeps its wire.
+set kept_clock_nets {}
 foreach net $clock_nets {
+  if {![dict exists $changed_nets [$net getName]]} {
+    lappend kept_clock_nets $net
+  }
+}
+puts "ECO clock nets routed again after a split: [expr {[llength $clock_nets] - [llength $kept_clock_nets]}]"
+set clock_wires {}
+foreach net $kept_clock_nets {
   dict set clock_wires [$net getName] [wire_shapes [$net getWire]]
 }
 proc check_clock_wires {label} {
   set moved {}
-  foreach net $::clock_nets {
+  foreach net $::kept_clock_nets {
     if {[wire_shapes [$net getWire]] ne [dict get $::clock_wires [$net getName]]} {
       lappend moved [$net getName]
     }
   }
-  puts "ECO clock nets with a changed wire after $label: [llength $moved] of [llength $::clock_nets]"
+  puts "ECO clock nets with a changed wire after $label: [llength $moved] of [llength $::kept_clock_nets]"
   if {[llength $moved]} {
     error "ECO changed the wires of clock nets [lrange $moved 0 9]"
   }
@@ -553,7 +688,7 @@ dict for {name value} $reroute {
   if {$net eq "NULL"} {
     continue
   }
-  if {[$net getSigType] eq "CLOCK"} {
+  if {[$net getSigType] eq "CLOCK" && ![dict exists $changed_nets $name]} {
     incr clock_pins_near
     continue
   }
@@ -646,7 +781,7 @@ proc recode_wire {wire type} {
   $encoder end
   rename $encoder ""
 }
-foreach net [concat $clock_nets $wide_nets] {
+foreach net [concat $kept_clock_nets $wide_nets] {
   recode_wire [$net getWire] FIXED
 }
 
@@ -663,7 +798,7 @@ foreach net [$block getNets] {
 set_propagated_clock [all_clocks]
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
-foreach net [concat $clock_nets $wide_nets] {
+foreach net [concat $kept_clock_nets $wide_nets] {
   recode_wire [$net getWire] ROUTED
 }
 check_clock_wires "detailed routing"
