@@ -795,9 +795,25 @@ flavours and adds hold buffers: buffering, gate copies and pin swaps stay out, b
 were the largest misses of the earlier tries (runs r07 and r15). Only the new and resized cells are
 legalized. The round removes the wires of the changed nets and of every net with a pin on a cell that
 overlaps or abuts a changed one, routes those again, and extracts. Clock wires are held FIXED through
-detailed routing and compared before and after, so the tree's arrivals cannot move. Setup repair aims
-30 ps above zero, because on run r09's layout each round lost 23 to 26 ps between its repair and the
-extraction (run r15).
+detailed routing and compared before and after, so the tree's arrivals cannot move, except on a net
+that the clock slew step below splits. Setup repair aims 30 ps above zero, because on run r09's layout
+each round lost 23 to 26 ps between its repair and the extraction (run r15).
+
+Clock-pin slew is the one limit of the tree that only the routed layout shows, and no repair of the flow
+sees it, since the tree's nets are held. The merged leaf nets carry up to 32 registers, and the router's
+tree over them sets the far pins' slew: the same drainer leaf net of 32 registers read 45.2 ps at TT in
+run r36 and 73.2 ps in run r38 (limit 60 ps), for about the same wire but with 2.16 kOhm from its buffer
+to the farthest register against 1.41 kOhm. The setup step of each round therefore times every register
+clock pin at SS against the round's extraction, and a clock net with a pin above 55 ps
+(SCU_ECO_CLOCK_SLEW in flow/Makefile.inc) gets a copy of its buffer on the same input net, beside the
+half of its registers farther from the buffer (halved at the median along the wider side of their box),
+which then hang on the copy; both halves keep their number of buffer levels. The hold step routes the
+copy's input net and both halves again and holds every other clock wire as before. Each of the 11,907
+register clock pins read less at TT than at SS in runs r36, r37 and r38 (0.62 to 0.96 times, sign-off's
+extractions), so 55 ps at SS leaves at least 5 ps to the limit at TT. A net whose driver is not a buffer,
+or that drives pins other than registers, is reported in the step's log and left as it is. On r38's base
+layout the step split that net alone (76.5 ps at SS) and the round ended clean; on the base layouts of
+r36 and r37 no pin is above 50.8 ps at SS, so the step changes nothing there (runs/eco_clock_slew.rst).
 
 A wide net routed anew takes another tree, whose wire to the worst load can be much slower. In run r18
 the setup repair resized one load of a 46-pin net from the lane's product_valid, and the round lost
@@ -908,7 +924,9 @@ registers) with up to 84 ps of slew at its far leaves, which set the port-regist
 brought the port-register skew from 26.5 ps (run r37) to 24.2 ps in run r38, but r38 failed sign-off's
 clock slew check on a merged leaf net that the split did not touch (73.2 ps at TT against 60 ps), whose
 route came out with 2.16 kOhm from its buffer to the farthest register against 1.41 kOhm in r36 and r37.
-The split is not in the flow: the merged leaves need slew margin in the routed layout first.
+The ECO's clock slew step (ECO) now keeps that margin in the routed layout, but the branch split stays
+out of the flow: r38 also ended with less setup and hold margin than r36 (+3.6 against +14.0 ps setup,
++5.3 against +6.6 ps hold, sign-off's figures).
 
 Input port buffers as delay cells: a data input's budget counts from the registers' mean arrival, early
 at FF, while its register's clock is timed late, so the stream and challenge data inputs each took two
