@@ -1,0 +1,93 @@
+Setup before the ECO: global route against the routed layout (run r37)
+=======================================================================
+
+Release 1.2's setup target asks for setup at SS before the ECO, positive if the tree work allows. It
+was -10.4 ps in run r36 and -10.0 ps in run r37 (flow's extraction, as the ECO's setup step reads it),
+while the setup repair at global route ends near zero with a margin of 20 ps asked (SETUP_SLACK_MARGIN).
+This record compares r37's global-route database (5_1_grt.odb, wires estimated from the global routes)
+with its routed base layout (6_1_fill.odb with the flow's extraction 6_final.spef) at SS, endpoint by
+endpoint. It reads r37's build; nothing was changed or run again.
+
+Endpoints
+---------
+
+runs/setup_before_eco/ends_global_route.tcl and ends_routed.tcl, then compare.py:
+
+.. code-block:: text
+
+   wns max -0.75            (global route)
+   wns max -10.04           (routed, before the ECO)
+     -10.0 ps routed,  25.2 ps at global route  u_fold/set_b_write_data0[26]$_DFF_P_/D
+      -9.5 ps routed,  26.6 ps at global route  u_fold/set_b_write_data0[6]$_DFF_P_/D
+      -6.7 ps routed,  29.5 ps at global route  u_fold/set_b_write_data0[92]$_DFF_P_/D
+      -4.8 ps routed,  22.2 ps at global route  u_round_sum/tr_msg_data[127]$_SDFFCE_PP1P_/D
+      -4.6 ps routed,  27.1 ps at global route  u_fold/set_b_write_data0[87]$_DFF_P_/D
+      -1.6 ps routed,  39.0 ps at global route  u_fold/set_b_write_data0[2]$_DFF_P_/D
+      -0.4 ps routed,  25.9 ps at global route  u_fold/set_a_write_data0[4]$_DFF_P_/D
+   7 endpoints below zero; 173 endpoints below 40 ps in both: routed minus global route -4.8 ps on average, -40.5 to +15.5
+
+The seven endpoints below zero after routing all had 22 to 39 ps at global route, and six of them are
+the fold unit's set B write data registers. Across the endpoints below 40 ps in both, routing cost 4.8 ps
+on average; these lost 26 to 41 ps.
+
+Clock arrivals
+--------------
+
+Late clock arrival at SS (ps) of the worst paths' launch and capture registers, from the same two
+sessions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register (its branch)
+     - Global route
+     - Routed
+     - Change
+   * - u_sequencer/fold_select[2] (free tree)
+     - 406.0
+     - 397.4
+     - -8.6
+   * - u_sequencer/sum_abort (free tree)
+     - 413.5
+     - 403.1
+     - -10.4
+   * - g_lane[0].u_lane/product_valid (lane gate)
+     - 418.5
+     - 397.7
+     - -20.8
+   * - u_fold/set_b_write_data0[26] (set B write gate)
+     - 433.2
+     - 406.7
+     - -26.5
+   * - u_round_sum/tr_msg_data[127] (round-sum gate)
+     - 415.3
+     - 393.0
+     - -22.3
+   * - u_operand/a_value[28] (value stage gate)
+     - 399.6
+     - 387.2
+     - -12.4
+
+Routed, the clock arrives earlier everywhere, but two to three times as much earlier behind these clock
+gates as on the free tree. The routed worst path, u_sequencer/fold_select[2] into
+u_fold/set_b_write_data0[26] (-10.0 ps), reads +34.0 ps at global route: 17.9 ps of the 44 ps that it
+loses come from its capture clock moving 17.9 ps more than its launch clock. So the repair at global
+route sees these paths with margin that the routed clock takes away, and the repair's margin of 20 ps
+does not cover it. Why the global routes' estimate puts the gated branches later than their routes
+was not examined (their layers, or the estimate's model of the clock wires).
+
+Not done: a flow change from this. A larger margin at global route would act on all 427 endpoints
+below it, where the loss is on the gated branches; a margin on the paths into gated registers alone,
+or an estimate of the clock wires nearer the routed one, would need a run to judge.
+
+Commands
+--------
+
+In a checkout of the run's commit whose build/ holds the run, with M the OpenROAD-flow-scripts command
+line of flow/Makefile.inc (ORFS, NUM_CORES=3) and D this folder::
+
+   $M CORNERS=slow ANA_PINS=$D/pins.txt RUN_SCRIPT=$D/ends_global_route.tcl ANA_OUT=$PWD/grt.txt RUN_LOG_NAME_STEM=ana_grt run
+   $M CORNERS=slow ANA_PINS=$D/pins.txt RUN_SCRIPT=$D/ends_routed.tcl \
+     ANA_ODB=$PWD/build/flow/results/asap7/culcairn_scu/base/6_1_fill.odb \
+     ANA_SPEF=$PWD/build/flow/results/asap7/culcairn_scu/base/6_final.spef ANA_OUT=$PWD/routed.txt RUN_LOG_NAME_STEM=ana_routed run
+   python3 $D/compare.py grt.txt routed.txt
