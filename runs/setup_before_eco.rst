@@ -73,8 +73,16 @@ gates as on the free tree. The routed worst path, u_sequencer/fold_select[2] int
 u_fold/set_b_write_data0[26] (-10.0 ps), reads +34.0 ps at global route: 17.9 ps of the 44 ps that it
 loses come from its capture clock moving 17.9 ps more than its launch clock. So the repair at global
 route sees these paths with margin that the routed clock takes away, and the repair's margin of 20 ps
-does not cover it. Why the global routes' estimate puts the gated branches later than their routes
-was not examined (their layers, or the estimate's model of the clock wires).
+does not cover it.
+
+The set B write gate's tree shows where: ``report_net`` on its three levels of nets in the same two
+sessions (nets.txt) reads 9.51 fF of wire on the leaf net of set_b_write_data0[26] at global route against 7.11 fF
+routed, 18.55 against 12.26 fF on the level-1 net above it, and 13.64 against 13.38 fF on the level-0 net
+(a long net of three pins). The global routes' estimate puts a third to a half more wire capacitance on
+the tree's short many-pin nets than the router lays down; at global route the leaf buffer's cell delay
+read 50.1 ps against 30.6 ps routed. Why the estimate differs on those nets (the global routing grid,
+or the layer model of the platform's RC settings) was not examined, nor how the free tree's nets
+compare.
 
 Not done: a flow change from this. A larger margin at global route would act on all 427 endpoints
 below it, where the loss is on the gated branches; a margin on the paths into gated registers alone,
@@ -86,8 +94,8 @@ Commands
 In a checkout of the run's commit whose build/ holds the run, with M the OpenROAD-flow-scripts command
 line of flow/Makefile.inc (ORFS, NUM_CORES=3) and D this folder::
 
-   $M CORNERS=slow ANA_PINS=$D/pins.txt RUN_SCRIPT=$D/ends_global_route.tcl ANA_OUT=$PWD/grt.txt RUN_LOG_NAME_STEM=ana_grt run
-   $M CORNERS=slow ANA_PINS=$D/pins.txt RUN_SCRIPT=$D/ends_routed.tcl \
+   $M CORNERS=slow ANA_PINS=$D/pins.txt ANA_NETS=$D/nets.txt RUN_SCRIPT=$D/ends_global_route.tcl ANA_OUT=$PWD/grt.txt RUN_LOG_NAME_STEM=ana_grt run
+   $M CORNERS=slow ANA_PINS=$D/pins.txt ANA_NETS=$D/nets.txt RUN_SCRIPT=$D/ends_routed.tcl \
      ANA_ODB=$PWD/build/flow/results/asap7/culcairn_scu/base/6_1_fill.odb \
      ANA_SPEF=$PWD/build/flow/results/asap7/culcairn_scu/base/6_final.spef ANA_OUT=$PWD/routed.txt RUN_LOG_NAME_STEM=ana_routed run
    python3 $D/compare.py grt.txt routed.txt

@@ -17,3 +17,11 @@ close $stream
 foreach pin $pins {
   puts "arrival $pin [get_property [get_pins $pin] arrival_max_rise]"
 }
+# Wire capacitance of the nets listed in the file ANA_NETS, if given
+if {[info exists ::env(ANA_NETS)]} {
+  set stream [open $::env(ANA_NETS)]
+  foreach net [split [string trim [read $stream]] "\n"] {
+    report_net -digits 2 $net
+  }
+  close $stream
+}
