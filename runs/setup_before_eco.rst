@@ -40,33 +40,44 @@ sessions:
    :header-rows: 1
 
    * - Register (its branch)
+     - Tree step
      - Global route
      - Routed
-     - Change
+     - Routed less global route
    * - u_sequencer/fold_select[2] (free tree)
+     - 388.6
      - 406.0
      - 397.4
      - -8.6
    * - u_sequencer/sum_abort (free tree)
+     - 397.7
      - 413.5
      - 403.1
      - -10.4
    * - g_lane[0].u_lane/product_valid (lane gate)
+     - 397.4
      - 418.5
      - 397.7
      - -20.8
    * - u_fold/set_b_write_data0[26] (set B write gate)
+     - 409.0
      - 433.2
      - 406.7
      - -26.5
    * - u_round_sum/tr_msg_data[127] (round-sum gate)
+     - 391.6
      - 415.3
      - 393.0
      - -22.3
    * - u_operand/a_value[28] (value stage gate)
+     - 380.9
      - 399.6
      - 387.2
      - -12.4
+
+The tree step's column is r37's 4_cts.odb with wires estimated from placement and the clock wires on M5,
+as the tree step's own repair times them (ends_tree_step.tcl); it lies within 9 ps of the routed
+arrivals on these six registers, where the global routes' estimate is 9 to 27 ps late.
 
 Routed, the clock arrives earlier everywhere, but two to three times as much earlier behind these clock
 gates as on the free tree. The routed worst path, u_sequencer/fold_select[2] into
@@ -82,11 +93,13 @@ routed, 18.55 against 12.26 fF on the level-1 net above it, and 13.64 against 13
 the tree's short many-pin nets than the router lays down; at global route the leaf buffer's cell delay
 read 50.1 ps against 30.6 ps routed. Why the estimate differs on those nets (the global routing grid,
 or the layer model of the platform's RC settings) was not examined, nor how the free tree's nets
-compare.
+compare. At the tree step the same three nets read 7.85, 17.31 and 12.05 fF.
 
 Not done: a flow change from this. A larger margin at global route would act on all 427 endpoints
-below it, where the loss is on the gated branches; a margin on the paths into gated registers alone,
-or an estimate of the clock wires nearer the routed one, would need a run to judge.
+below it, where the loss is on the gated branches. Timing the clock nets at global route as the tree
+step does (placement estimate, M5) while the data nets keep the global routes' estimate would take the
+repair at global route off the flow's stock script, which has no hook between its estimate and its
+repair; that, or any other estimate of the clock wires nearer the routed one, would need a run to judge.
 
 Commands
 --------
@@ -99,3 +112,4 @@ line of flow/Makefile.inc (ORFS, NUM_CORES=3) and D this folder::
      ANA_ODB=$PWD/build/flow/results/asap7/culcairn_scu/base/6_1_fill.odb \
      ANA_SPEF=$PWD/build/flow/results/asap7/culcairn_scu/base/6_final.spef ANA_OUT=$PWD/routed.txt RUN_LOG_NAME_STEM=ana_routed run
    python3 $D/compare.py grt.txt routed.txt
+   $M CORNERS=slow ANA_PINS=$D/pins.txt ANA_NETS=$D/nets.txt RUN_SCRIPT=$D/ends_tree_step.tcl RUN_LOG_NAME_STEM=ana_tree run
