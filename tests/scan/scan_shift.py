@@ -62,8 +62,8 @@ if header is None:
     fail(f"no module {args.top} in {args.netlist}")
 ports = re.findall(r"^\s*(input|output)\s*(?:\[(\d+):(\d+)\])?\s*(\w+)\s*;", header.group(2), re.M)
 driven = {"clk", "pclk", "rst_n", "presetn", "scan_en", "scan_mode", "scan_in", "scan_out"}
-# the core's handshake outputs, read in scan mode against the registers behind them
-handshakes = {"s_axis_tready", "m_axis_tvalid", "tr_chal_ready", "tr_msg_valid"}
+# the handshake outputs, read in scan mode against the registers behind them
+handshakes = {"s_axis_tready", "m_axis_tvalid", "tr_chal_ready", "tr_msg_valid", "apb_ready"}
 driven |= handshakes
 if not driven <= {name for _, _, _, name in ports}:
     fail(f"{args.top} lacks one of {sorted(driven)}")
@@ -80,16 +80,22 @@ for direction, high, low, name in ports:
 # Registers behind the handshake outputs (specification, Clocks, resets and modes): each output is its
 # register ANDed with the domain's state, the stream outputs with the synchronizer's second stage
 # (released) and the transcript outputs with the inverse of the internal reset, which follows rst_n in
-# scan mode. SDFH has only QN.
+# scan mode. apb_ready is its register ANDed with the inverse of the APB domain's internal reset, which
+# follows presetn in scan mode, and is also held low while the APB side's copy of the core reset, which
+# follows rst_n there, meets a registered write to COMMAND (0x004) or ERROR (0x00C) (interface, Requests
+# and their order; specification, Clocks, resets and modes). SDFH has only QN.
 behind = {"loader_ready": "u_loader/ready", "drainer_valid": "u_drainer/out_valid",
           "challenge_ready": "u_challenge/ready", "message_valid": "u_round_sum/message_valid",
-          "released": "u_reset_sync_core/released"}
+          "released": "u_reset_sync_core/released", "apb_ready_register": "u_apb_regs/ready",
+          "apb_write": "u_apb_regs/write"}
+behind.update({f"apb_address_{bit}": f"u_apb_regs/address[{bit}]" for bit in range(12)})
 references = []
 for wire, register in behind.items():
     found = re.findall(r"^\s*SDFH\w+\s+(\\" + re.escape(register) + r"\$\S*)\s*\(", netlist, re.M)
     if len(found) != 1:
         fail(f"{len(found)} scan flip-flops named {register} in {args.netlist}, expected one")
     references.append(f"wire {wire} = !dut.{found[0]} .QN;")
+references.append("wire [11:0] apb_address = {" + ", ".join(f"apb_address_{bit}" for bit in reversed(range(12))) + "};")
 (args.work / "scan_shift_capture.svh").write_text("\n".join(references) + "\n")
 
 longest = max(length for length, _ in chains.values())
@@ -155,12 +161,13 @@ if run.returncode != 0 or len(results) != 8 or sorted(name for name, *_ in captu
 passed = sum(1 for _, _, checked, errors in results if int(checked) > 0 and int(errors) == 0)
 print(f"scan: {passed} passed, {8 - passed} failed")
 # each output must match its formula in every check and be seen both high and low; a stream output
-# must also be seen high while rst_n is low, since it follows released and not the port
+# must also be seen high while rst_n is low, since it follows released and not the port, and no other
+# output may be high while its domain's reset port (rst_n, or presetn for apb_ready) is low
 capture_passed = 0
 for name, checks, errors, high, low, high_in_reset in captures:
     stream = name in ("s_axis_tready", "m_axis_tvalid")
     good = int(checks) > 0 and int(errors) == 0 and int(high) > 0 and int(low) > 0
     good = good and (int(high_in_reset) > 0 if stream else int(high_in_reset) == 0)
     capture_passed += good
-print(f"scan capture: {capture_passed} passed, {4 - capture_passed} failed")
-sys.exit(0 if passed == 8 and capture_passed == 4 else 1)
+print(f"scan capture: {capture_passed} passed, {len(handshakes) - capture_passed} failed")
+sys.exit(0 if passed == 8 and capture_passed == len(handshakes) else 1)
