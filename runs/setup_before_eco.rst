@@ -95,6 +95,32 @@ read 50.1 ps against 30.6 ps routed. Why the estimate differs on those nets (the
 or the layer model of the platform's RC settings) was not examined, nor how the free tree's nets
 compare. At the tree step the same three nets read 7.85, 17.31 and 12.05 fF.
 
+Trial g1: the clock nets timed from placement in the repairs after global routing
+----------------------------------------------------------------------------------
+
+runs/setup_before_eco/global_route_clock.tcl wraps the stock script's two repair helpers after global
+routing (as PRE_GLOBAL_ROUTE_TCL): ahead of each, it writes the placement estimate with M5 clock wires
+as SPEF for both corners and reads the clock nets' entries back over the global routes' estimate. On a
+copy of r37's tree-step database (4_cts.odb), with db6af27's flow otherwise, six threads, the global
+route step and detailed routing ran; the routed database was extracted with the flow's rules and timed
+with ends_routed.tcl.
+
+.. code-block:: text
+
+   [INFO FLW-0852] Clock nets timed from placement in the repair after global routing: 862.
+   [INFO RSZ-0098] No setup violations found
+   [INFO RSZ-0046] Found 2073 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 3 hold buffers.
+   wns max -59.06            (routed, g1)
+
+With the clock nets so timed, the setup repair after global routing saw no endpoint below its 20 ps
+margin and changed nothing, where r37's had resized 632 cells and inserted 97 buffers. Routed, g1 had
+121 endpoints below zero at SS, the worst -59.1 ps (u_fold/set_b_write_data0[49]; the operand unit's
+value stage next, down to -45.9 ps), against seven and -10.0 ps for r37, and 76,177 cells against
+75,896. The placement estimate of the clock, taken alone, is as optimistic against the global routes'
+data estimate as the global routes' clock estimate is pessimistic, so the mix is not a fix: the script
+is not in the flow and stays here as the trial's.
+
 Not done: a flow change from this. A larger margin at global route would act on all 427 endpoints
 below it, where the loss is on the gated branches. Timing the clock nets at global route as the tree
 step does (placement estimate, M5) while the data nets keep the global routes' estimate would take the
