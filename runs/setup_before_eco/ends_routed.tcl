@@ -11,23 +11,4 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 read_spef $::env(ANA_SPEF)
-report_wns
-set out [open $::env(ANA_OUT) w]
-foreach path [find_timing_paths -path_delay max -group_path_count 3000 -endpoint_path_count 1 -slack_max 40 -sort_by_slack] {
-  puts $out "[get_full_name [get_property $path endpoint]] [get_property $path slack]"
-}
-close $out
-set stream [open $::env(ANA_PINS)]
-set pins [split [string trim [read $stream]] "\n"]
-close $stream
-foreach pin $pins {
-  puts "arrival $pin [get_property [get_pins $pin] arrival_max_rise]"
-}
-# Wire capacitance of the nets listed in the file ANA_NETS, if given
-if {[info exists ::env(ANA_NETS)]} {
-  set stream [open $::env(ANA_NETS)]
-  foreach net [split [string trim [read $stream]] "\n"] {
-    report_net -digits 2 $net
-  }
-  close $stream
-}
+source [file join [file dirname [info script]] report_ends.tcl]

@@ -7,15 +7,4 @@ set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-report_wns
-set stream [open $::env(ANA_PINS)]
-set pins [split [string trim [read $stream]] "\n"]
-close $stream
-foreach pin $pins {
-  puts "arrival $pin [get_property [get_pins $pin] arrival_max_rise]"
-}
-set stream [open $::env(ANA_NETS)]
-foreach net [split [string trim [read $stream]] "\n"] {
-  report_net -digits 2 $net
-}
-close $stream
+source [file join [file dirname [info script]] report_ends.tcl]
