@@ -37,15 +37,8 @@ foreach path [list $::env(CLOCK_DB) $::env(CLOCK_SDC) $spef] {
 }
 
 # Libraries, the platform's WC, TT or BC list with the SRAM
-# The session takes its units from the first library, and the SRAM's view is in ns and pF, so it comes last
-set tag [dict get {slow SS typical TT fast FF} $corner]
-foreach flavour {L R SL} {
-  foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}VT_${tag}_nldm_$release.lib.gz
-  }
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavour}VT_${tag}_nldm_220123.lib
-}
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+source [file join [file dirname [file normalize [info script]]] corner_libraries.tcl]
+read_corner_libraries $platform [dict get {slow SS typical TT fast FF} $corner]
 
 # Design and constraints, with the SDC's clock-path slew limits noted as they are set
 read_db $::env(CLOCK_DB)

@@ -2,15 +2,8 @@
 # Used for runs/eco_clock_slew.rst. Environment: PIN_SLEW_DB (database), PIN_SLEW_SDC (its constraints),
 # PIN_SLEW_SPEF (parasitics of the same corner), PIN_SLEW_CORNER (SS, TT or FF), PIN_SLEW_OUT (file
 # for the pin lines). Prints the 15 clock nets with the worst register pin.
-set platform $::env(FLOW_HOME)/platforms/asap7
-set tag $::env(PIN_SLEW_CORNER)
-foreach flavour {L R SL} {
-  foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}VT_${tag}_nldm_$release.lib.gz
-  }
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavour}VT_${tag}_nldm_220123.lib
-}
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+source [file join [file dirname [file normalize [info script]]] .. .. scripts corner_libraries.tcl]
+read_corner_libraries $::env(FLOW_HOME)/platforms/asap7 $::env(PIN_SLEW_CORNER)
 read_db $::env(PIN_SLEW_DB)
 set ::clock_tree_built 1
 source $::env(PIN_SLEW_SDC)
