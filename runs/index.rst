@@ -405,3 +405,37 @@ One row per run that decided something. Figures at SS unless noted; slacks in ps
      - clean (routing and drc groups passed)
      - 75,942 placed
      - runs/port_skew_1_2.rst
+   * - t38 (trial)
+     - db6af27's ECO on r38's base layout
+     - ECO rounds, final database, sign-off's routing, parasitics, slack, clocks and electrical groups
+       passed: the clock slew step split the drainer leaf (76.5 ps at SS), clock-pin slew 51.2 ps at
+       TT, port-register skew 24.2 ps; on r37's base layout (t37) the step split nothing
+     - +3.9 (sign-off's slack group)
+     - 0
+     - +5.2
+     - 0
+     - clean (routing group passed)
+     - 75,952 (flow's count)
+     - eco_clock_slew.rst
+   * - g1 (trial)
+     - r37's tree-step database, clock nets timed from placement in the repairs after global route
+     - detailed route, extracted: the setup repair after global route saw nothing to repair
+     - -59.1 (flow's extraction, before any ECO)
+     - 
+     - 
+     - 
+     - 
+     - 76,177
+     - setup_before_eco.rst
+   * - r39
+     - db6af27 from a clean checkout (the ECO's clock slew step)
+     - make signoff, exit status 0 in 2 h 12 min: SIGNOFF PASS (28 groups), own checks, views, pin
+       access, footprint and flat timing passed; the clock slew step split nothing, and the final
+       database is byte-equal to r36's
+     - +14.0 (sign-off; -10.4 before the ECO)
+     - 0
+     - +6.6
+     - 0
+     - clean (routing and drc groups passed)
+     - 75,928 placed
+     - README (Status), r39/make_signoff_lines.txt
