@@ -120,7 +120,9 @@ module culcairn_scu
   logic                    sum_clear;
   logic                    sum_send;
   logic                    sum_abort;
-  logic                    sum_owed;
+  logic                    sum_beat;
+  logic                    sum_beat_last;
+  logic                    challenge_dropped;
   logic                    sum_busy;
   logic                    sum_last_presented;
   logic                    term_valid;
@@ -371,10 +373,12 @@ module culcairn_scu
     .challenge_bad         (challenge_bad),
     .challenge_at_boundary (challenge_at_boundary),
     .challenge_port_valid  (challenge_port_valid),
+    .challenge_dropped     (challenge_dropped),
     .sum_clear             (sum_clear),
     .sum_send              (sum_send),
     .sum_abort             (sum_abort),
-    .sum_owed              (sum_owed),
+    .sum_beat              (sum_beat),
+    .sum_beat_last         (sum_beat_last),
     .sum_busy              (sum_busy),
     .sum_last_presented    (sum_last_presented),
     .set_a_read0           (set_a_read0),
@@ -485,7 +489,8 @@ module culcairn_scu
     .last           (challenge_last),
     .bad            (challenge_bad),
     .at_boundary    (challenge_at_boundary),
-    .port_valid     (challenge_port_valid)
+    .port_valid     (challenge_port_valid),
+    .dropped        (challenge_dropped)
   );
 
   scu_round_sum u_round_sum (
@@ -498,7 +503,8 @@ module culcairn_scu
     .term_value     (term_value),
     .send           (sum_send),
     .abort          (sum_abort),
-    .owed           (sum_owed),
+    .beat           (sum_beat),
+    .beat_last      (sum_beat_last),
     .tr_msg_ready   (tr_msg_ready),
     .tr_msg_data    (tr_msg_data),
     .tr_msg_valid   (tr_msg_valid),

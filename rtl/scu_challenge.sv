@@ -27,7 +27,8 @@ module scu_challenge
   output logic                    last,
   output logic                    bad,
   output logic                    at_boundary,
-  output logic                    port_valid
+  output logic                    port_valid,
+  output logic                    dropped
 );
 
   logic [WORD_BITS-1:0] port_data;
@@ -75,6 +76,7 @@ module scu_challenge
   // sequence tracking
   assign dropping = full & !at_boundary & (discard | discarding);
   assign consume = full & (take | dropping);
+  assign dropped = dropping;
   assign ends_sequence = consume & last;
   assign boundary_next = !sequence_start & (at_boundary | ends_sequence);
   assign discarding_next = !boundary_next & (discard | discarding);

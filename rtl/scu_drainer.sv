@@ -173,7 +173,8 @@ module scu_drainer
     end
   end
 
-  assign packet_open = remaining != '0;
+  // the packet stays open until its last beat has been taken, not just loaded
+  assign packet_open = (remaining != '0) | out_valid;
 
   // parity packing, inverted for poisoned and abort beats
   assign head = entry[read_pointer];

@@ -3,8 +3,10 @@
 // Three accumulators add the terms of s(0), s(2) and s(3) as they leave the fold
 // unit, one canonical add per coordinate and cycle. On send, the round-message
 // register presents the three sums in turn, loading the next beat whenever
-// tr_msg_ready takes the current one. An abort completes a message in progress,
-// or sends an owed message whole, as zero data with every parity bit set.
+// tr_msg_ready takes the current one. Each PROVE challenge beat without
+// tr_chal_last leaves a message owed to the node. While aborting, the unit
+// completes a message in progress, and sends each owed message whole, as zero
+// data with every parity bit set.
 module scu_round_sum
   import scu_pkg::*;
 (
@@ -17,7 +19,8 @@ module scu_round_sum
   input  logic [123:0] term_value,
   input  logic         send,
   input  logic         abort,
-  input  logic         owed,
+  input  logic         beat,
+  input  logic         beat_last,
   input  logic         tr_msg_ready,
   output logic [127:0] tr_msg_data,
   output logic         tr_msg_valid,
@@ -62,8 +65,9 @@ module scu_round_sum
   logic sum_enable;
   logic sending;
   logic message_valid;
+  logic owed;
 
-  assign sum_enable = reset | clear | term_valid | send | abort | sending | message_valid;
+  assign sum_enable = reset | clear | term_valid | send | abort | sending | message_valid | beat;
 
   scu_clock_gate u_clock_gate (
     .clk(clk),
@@ -109,8 +113,13 @@ module scu_round_sum
       sending <= 1'b0;
       next_beat <= '0;
       poison <= 1'b0;
+      owed <= 1'b0;
     end else begin
       poison <= active & poisoned;
+      if (beat)
+        owed <= !beat_last;
+      else if (start)
+        owed <= 1'b0;
       if (active && load) begin
         next_beat <= current_beat + 2'd1;
         sending <= current_beat != 2'd2;
@@ -138,7 +147,7 @@ module scu_round_sum
   end
 
   assign tr_msg_valid = message_valid & ~reset;
-  assign busy = sending | message_valid;
+  assign busy = sending | message_valid | owed;
   assign last_presented = message_valid & tr_msg_last;
 
 endmodule

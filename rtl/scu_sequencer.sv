@@ -43,10 +43,12 @@ module scu_sequencer
   input  logic             challenge_bad,
   input  logic             challenge_at_boundary,
   input  logic             challenge_port_valid,
+  input  logic             challenge_dropped,
   output logic             sum_clear,
   output logic             sum_send,
   output logic             sum_abort,
-  output logic             sum_owed,
+  output logic             sum_beat,
+  output logic             sum_beat_last,
   input  logic             sum_busy,
   input  logic             sum_last_presented,
   output logic             set_a_read0,
@@ -933,7 +935,6 @@ module scu_sequencer
       message_out <= 1'b0;
       round_challenge_wanted <= 1'b0;
       round_challenge_taken <= 1'b0;
-      sum_owed <= 1'b0;
       expand_half <= '0;
       fold_latency <= '0;
       latency_armed <= 1'b0;
@@ -944,9 +945,6 @@ module scu_sequencer
       credits <= credits_after;
       if (busy)
         cycles <= cycles + 32'd1;
-
-      if (sum_abort)
-        sum_owed <= 1'b0;
 
       if (stop) begin
         step <= STEP_IDLE;
@@ -977,7 +975,6 @@ module scu_sequencer
                 COMMAND_PROVE: begin
                   step <= STEP_PROVE_LAMBDA;
                   fold_latency <= '0;
-                  sum_owed <= command_size != 4'd0;
                 end
                 default: begin
                   step <= STEP_DRAIN;
@@ -1025,7 +1022,6 @@ module scu_sequencer
             end
             if (message_pending && !tags_in_line && !fold_busy) begin
               message_pending <= 1'b0;
-              sum_owed <= size != 4'd1;
               round_challenge_wanted <= 1'b1;
               latency_armed <= 1'b1;
             end
@@ -1085,6 +1081,8 @@ module scu_sequencer
       sum_clear <= 1'b0;
       sum_send <= 1'b0;
       sum_abort <= 1'b0;
+      sum_beat <= 1'b0;
+      sum_beat_last <= 1'b0;
       flush <= 1'b0;
       discard <= 1'b0;
     end else begin
@@ -1093,7 +1091,12 @@ module scu_sequencer
       sequence_start <= accept && (command_code == COMMAND_EQ || command_code == COMMAND_PROVE);
       sum_clear <= start_pass && start_kind == PASS_TERM;
       sum_send <= step == STEP_PROVE_ROUND && message_pending && !tags_in_line && !fold_busy && !stop;
-      sum_abort <= stop && command == COMMAND_PROVE;
+      // A stopped PROVE keeps the round-sum unit aborting until its challenge sequence has ended and
+      // the last message is out, because the node may still send beats that each want an inverted
+      // message.
+      sum_abort <= (stop && command == COMMAND_PROVE) || (sum_abort && !(challenge_at_boundary && !sum_busy));
+      sum_beat <= command == COMMAND_PROVE && (challenge_take || challenge_dropped);
+      sum_beat_last <= challenge_last;
       flush <= stop;
       discard <= |((clear_valid ? error & ~clear_mask : error) | new_error);
     end
