@@ -22,6 +22,7 @@ module fold_miter
   input  logic                   challenge_bad,
   input  logic                   challenge_at_boundary,
   input  logic                   challenge_port_valid,
+  input  logic                   challenge_dropped,
   input  logic                   sum_busy,
   input  logic                   sum_last_presented,
   input  logic                   set_a_parity_error,
@@ -69,7 +70,8 @@ module fold_miter
   logic                   sum_clear;
   logic                   sum_send;
   logic                   sum_abort;
-  logic                   sum_owed;
+  logic                   sum_beat;
+  logic                   sum_beat_last;
   logic                   set_a_read0;
   logic                   set_a_read1;
   logic                   set_a_read_sel0;
@@ -151,10 +153,12 @@ module fold_miter
     .challenge_bad         (challenge_bad),
     .challenge_at_boundary (challenge_at_boundary),
     .challenge_port_valid  (challenge_port_valid),
+    .challenge_dropped     (challenge_dropped),
     .sum_clear             (sum_clear),
     .sum_send              (sum_send),
     .sum_abort             (sum_abort),
-    .sum_owed              (sum_owed),
+    .sum_beat              (sum_beat),
+    .sum_beat_last         (sum_beat_last),
     .sum_busy              (sum_busy),
     .sum_last_presented    (sum_last_presented),
     .set_a_read0           (set_a_read0),
