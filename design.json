@@ -75,7 +75,8 @@
       "+test=reset_apb +seed=1",
       "+test=reset_apb +seed=2",
       "+test=reset_both +seed=1",
-      "+test=reset_both +seed=2"
+      "+test=reset_both +seed=2",
+      "+test=completion"
     ]
   },
   "spec": "doc/specification.rst",

@@ -539,6 +539,27 @@ package scu_bench_pkg;
       message_last.delete();
     endtask
 
+    // Messages of a stopped PROVE: the good ones, then the owed message whole, with every parity bit
+    // inverted and tr_msg_last on its third beat
+    task automatic expect_owed_message(input word_t good [$], input string what);
+      wait_until(MESSAGE_COUNT, message_count - message_data.size() + good.size() + 3, 20000, {what, ", message beats"});
+      wait_clk(50);
+      if (message_data.size() != good.size() + 3)
+        fail($sformatf("%s: %0d message beats, expected %0d", what, message_data.size(), good.size() + 3));
+      foreach (message_data[i]) begin
+        if (i >= good.size() + 3)
+          break;
+        if (i < good.size() && message_data[i] !== good[i])
+          fail($sformatf("%s: message beat %0d before the error is %h, expected %h", what, i, message_data[i], good[i]));
+        if (i >= good.size() && !word_poisoned(message_data[i]))
+          fail($sformatf("%s: beat %0d of the owed message has good parity: %h", what, i - good.size(), message_data[i]));
+        if (message_last[i] != (i % 3 == 2))
+          fail($sformatf("%s: tr_msg_last %b on message beat %0d", what, message_last[i], i));
+      end
+      message_data.delete();
+      message_last.delete();
+    endtask
+
     function automatic void expect_quiet(input string what);
       if (sink_data.size() != 0)
         fail($sformatf("%s: %0d unexpected output beats", what, sink_data.size()));
@@ -1399,20 +1420,24 @@ package scu_bench_pkg;
       clear_errors(what);
       clean_sumcheck(what);
 
-      // tr_chal_last missing on r1 of PROVE k=1; the node ends the sequence one beat later
+      // tr_chal_last missing on r1 of PROVE k=1; the node waits for a message after r1, gets an inverted
+      // one and ends the sequence with its abandon beat
       what = "tr_chal_last missing";
       send_packet(layer1.load);
       run_command(LOAD, 1, {what, " LOAD"}, 20000);
       node_sequence(layer1.eq);
       run_command(EQ, 1, {what, " EQ"}, 20000);
       node_base = node_sent;
+      message_base = message_count;
       node_push(layer1.challenges[0], 0, messages_complete);
       node_push(layer1.challenges[1], 0, messages_complete + 1);
-      node_push(random_word(), 1, messages_complete + 1);
       write_command(PROVE, 1);
       expect_error(ERROR_FRAMING, what);
-      expect_messages(layer1.messages, what);
-      wait_until(NODE_SENT, node_base + 3, 2000, {what, ", discard to tr_chal_last"});
+      expect_owed_message(layer1.messages, what);
+      wait_until(NODE_SENT, node_base + 3, 2000, {what, ", abandon beat"});
+      wait_clk(50);
+      check(message_count == message_base + 6, $sformatf("%s: %0d round message beats sent, expected 6", what, message_count - message_base));
+      check(node_data.size() == 0, {what, ": challenge beats left in the node"});
       clear_errors(what);
       clean_sumcheck(what);
 
@@ -2125,6 +2150,211 @@ package scu_bench_pkg;
     endtask
 
     //--------------------------------------------------------------------------------------------------
+    // completion: a command ends only when its last beat or message is taken, and a stopped PROVE owes
+    // the node a message only after a beat without tr_chal_last
+    string case_name;
+
+    function automatic bit selected(string name);
+      return case_name == "" || case_name == name;
+    endfunction
+
+    // DRAIN or BUILD with its last beat held by the router for 200 cycles, then either released or hit
+    // by a COMMAND write
+    task automatic hold_last_beat(input int code, input int k, input beat_t expected [$], input bit interrupt,
+                                  input string what);
+      logic [31:0] count;
+      logic [31:0] value;
+      beat_t presented;
+      int sink_base;
+      int cycles;
+      bit irq_seen;
+
+      read_register(ADDRESS_COMMAND_COUNT, count);
+      sink_base = sink_count;
+      sink_limit = sink_base + expected.size() - 1;
+      write_command(code, k);
+      wait_until(SINK_COUNT, sink_base + expected.size() - 1, 2000, {what, ", beats before the last"});
+      cycles = 0;
+      do begin
+        @(core_edge);
+        cycles++;
+      end while (!m_axis_tvalid_seen && cycles < 200);
+      check(m_axis_tvalid_seen, {what, ": last beat not presented"});
+      presented = m_axis_tdata_seen;
+
+      // held for 200 cycles: the command has not completed
+      irq_seen = 0;
+      repeat (200) begin
+        @(core_edge);
+        irq_seen |= apb_irq_level;
+      end
+      check(!irq_seen, {what, ": interrupt while the last beat is held"});
+      check(m_axis_tvalid_seen && m_axis_tdata_seen == presented, {what, ": held beat withdrawn or changed"});
+      expect_register(ADDRESS_COMMAND_COUNT, count, {what, ": COMMAND_COUNT with the last beat held"});
+      expect_register(ADDRESS_IRQ_STATUS, 32'h0, {what, ": IRQ_STATUS with the last beat held"});
+      read_register(ADDRESS_STATUS, value);
+      check(value[STATUS_BUSY], {what, ": STATUS busy 0 with the last beat held"});
+
+      if (interrupt) begin
+        // the refusal stops the command, but the presented beat is its last and goes out unchanged
+        write_command(LOAD, 0);
+        expect_error(ERROR_BUSY, {what, ", COMMAND with the last beat held"});
+        check(m_axis_tvalid_seen && m_axis_tdata_seen == presented, {what, ": held beat withdrawn or changed after the error"});
+        clear_errors({what, ", cleared with the last beat held"});
+        write_command(LOAD, 0);
+        expect_error(ERROR_BUSY, {what, ", COMMAND after the clear with the last beat held"});
+        release_links();
+        expect_stream(expected, what);
+        clear_errors(what);
+        wait_idle(40, what);
+        expect_quiet(what);
+      end else begin
+        release_links();
+        wait_until(SINK_COUNT, sink_base + expected.size(), 100, {what, ", last beat after the release"});
+        wait_irq(1, 2000, {what, ", done after the release"});
+        expect_register(ADDRESS_IRQ_STATUS, 32'h1, {what, ": IRQ_STATUS after the release"});
+        expect_register(ADDRESS_ERROR, 32'h0, {what, ": ERROR after the release"});
+        expect_register(ADDRESS_COMMAND_COUNT, count + 1, {what, ": COMMAND_COUNT after the release"});
+        read_register(ADDRESS_CYCLES, value);
+        check(value > 200, $sformatf("%s: CYCLES %0d, but the last beat was held for 200", what, value));
+        write_register(ADDRESS_IRQ_STATUS, 32'h1);
+        wait_irq(0, 40, {what, ", done cleared"});
+        commands_done++;
+        expect_stream(expected, what);
+      end
+    endtask
+
+    task automatic prove_setup(input layer_case vectors, input string what);
+      send_packet(vectors.load);
+      run_command(LOAD, vectors.k, {what, " LOAD"}, 20000);
+      node_sequence(vectors.eq);
+      run_command(EQ, vectors.k, {what, " EQ"}, 20000);
+    endtask
+
+    task automatic test_completion();
+      beat_t beats [$];
+      word_t words [$];
+      word_t no_good_beats [$];
+      int node_base;
+      int message_base;
+      string what;
+
+      if (!$value$plusargs("case=%s", case_name))
+        case_name = "";
+      start_up();
+      node_abandons = 1;
+
+      // DRAIN k=0 after LOAD k=0, the second beat held
+      for (int interrupt = 0; interrupt < 2; interrupt++) begin
+        what = interrupt ? "DRAIN last beat, COMMAND" : "DRAIN last beat, released";
+        if (!selected(interrupt ? "drain_command" : "drain_clean"))
+          continue;
+        two_random_beats(beats);
+        send_packet(beats);
+        run_command(LOAD, 0, {what, " LOAD"}, 20000);
+        hold_last_beat(DRAIN, 0, beats, interrupt, what);
+        wait_idle(40, what);
+        two_random_beats(beats);
+        load_and_drain(0, beats, {what, ", clean"});
+      end
+
+      // BUILD k=1 sends two parents, the second held
+      for (int interrupt = 0; interrupt < 2; interrupt++) begin
+        what = interrupt ? "BUILD last beat, COMMAND" : "BUILD last beat, released";
+        if (!selected(interrupt ? "build_command" : "build_clean"))
+          continue;
+        send_packet(layer1.load);
+        run_command(LOAD, 1, {what, " LOAD"}, 20000);
+        hold_last_beat(BUILD, 1, layer1.build, interrupt, what);
+        wait_idle(40, what);
+        if (!interrupt) begin
+          run_command(DRAIN, 0, {what, " DRAIN"}, 20000);
+          expect_stream(layer1.build, {what, " DRAIN"});
+        end
+        clean_load_drain(what);
+      end
+
+      // lambda with tr_chal_last at k = 2: the node waits for no message, so none is sent
+      what = "PROVE k=2, tr_chal_last on lambda";
+      if (selected("lambda_last")) begin
+        prove_setup(layer2, what);
+        node_base = node_sent;
+        message_base = message_count;
+        node_push(layer2.challenges[0], 1, messages_complete);
+        write_command(PROVE, 2);
+        expect_error(ERROR_FRAMING, what);
+        wait_clk(200);
+        check(node_sent == node_base + 1, $sformatf("%s: %0d challenge beats taken, expected 1", what, node_sent - node_base));
+        check(message_count == message_base, $sformatf("%s: %0d round message beats sent, expected none", what, message_count - message_base));
+        expect_quiet(what);
+        clear_errors(what);
+        clean_sumcheck(what);
+      end
+
+      // r1 with tr_chal_last at k = 2: round 1's message only
+      what = "PROVE k=2, tr_chal_last on r1";
+      if (selected("r1_last")) begin
+        prove_setup(layer2, what);
+        node_base = node_sent;
+        message_base = message_count;
+        node_push(layer2.challenges[0], 0, messages_complete);
+        node_push(layer2.challenges[1], 1, messages_complete + 1);
+        write_command(PROVE, 2);
+        expect_error(ERROR_FRAMING, what);
+        wait_clk(200);
+        check(node_sent == node_base + 2, $sformatf("%s: %0d challenge beats taken, expected 2", what, node_sent - node_base));
+        words = layer2.messages[0:2];
+        expect_messages(words, what);
+        check(message_count == message_base + 3, $sformatf("%s: %0d round message beats sent, expected 3", what, message_count - message_base));
+        clear_errors(what);
+        clean_sumcheck(what);
+      end
+
+      // r2 without tr_chal_last at k = 2: both messages, then the owed one inverted
+      what = "PROVE k=2, tr_chal_last missing on r2";
+      if (selected("r2_no_last")) begin
+        prove_setup(layer2, what);
+        node_base = node_sent;
+        message_base = message_count;
+        foreach (layer2.challenges[i])
+          node_push(layer2.challenges[i], 0, messages_complete + i);
+        write_command(PROVE, 2);
+        expect_error(ERROR_FRAMING, what);
+        expect_owed_message(layer2.messages, what);
+        wait_until(NODE_SENT, node_base + 4, 2000, {what, ", abandon beat"});
+        wait_clk(50);
+        check(message_count == message_base + 9, $sformatf("%s: %0d round message beats sent, expected 9", what, message_count - message_base));
+        check(node_data.size() == 0, {what, ": challenge beats left in the node"});
+        clear_errors(what);
+        clean_sumcheck(what);
+      end
+
+      // lambda without tr_chal_last at k = 0: the owed message inverted
+      what = "PROVE k=0, tr_chal_last missing on lambda";
+      if (selected("lambda_no_last")) begin
+        two_random_beats(beats);
+        send_packet(beats);
+        run_command(LOAD, 0, {what, " LOAD"}, 20000);
+        words.delete();
+        words.push_back(random_word());
+        node_sequence(words);
+        run_command(EQ, 0, {what, " EQ"}, 20000);
+        node_base = node_sent;
+        message_base = message_count;
+        node_push(random_word(), 0, messages_complete);
+        write_command(PROVE, 0);
+        expect_error(ERROR_FRAMING, what);
+        expect_owed_message(no_good_beats, what);
+        wait_until(NODE_SENT, node_base + 2, 2000, {what, ", abandon beat"});
+        wait_clk(50);
+        check(message_count == message_base + 3, $sformatf("%s: %0d round message beats sent, expected 3", what, message_count - message_base));
+        check(node_data.size() == 0, {what, ": challenge beats left in the node"});
+        clear_errors(what);
+        clean_sumcheck(what);
+      end
+    endtask
+
+    //--------------------------------------------------------------------------------------------------
     // plusargs, clocks and the reference check, before the clocks start
     function automatic void configure();
       failures = 0;
@@ -2201,6 +2431,7 @@ package scu_bench_pkg;
         "backpressure": watchdog_ns = 400_000;
         "errors": watchdog_ns = 600_000;
         "parity": watchdog_ns = 300_000;
+        "completion": watchdog_ns = 200_000;
         default: watchdog_ns = 400_000;
       endcase
 
@@ -2224,6 +2455,7 @@ package scu_bench_pkg;
           test_parity();
         end
         "parity": test_parity();
+        "completion": test_completion();
         "reset_core": test_reset(1, 0);
         "reset_apb": test_reset(0, 1);
         "reset_both": test_reset(1, 1);
