@@ -55,7 +55,7 @@ early: place
 # floorplan and scan targets on the placed database
 check-floorplan: place
 	openroad -python -exit flow/scripts/check_floorplan.py $(FLOW_RESULTS)/3_place.odb \
-	    --min-routing-layer M1 --max-routing-layer M7
+	    --config flow/config.mk
 
 # what continuous integration runs: the function checks beside the flow through global placement, whose
 # database the early sign-off run and the floorplan check read
@@ -72,7 +72,7 @@ ci-layout:
 	$(MAKE) --no-print-directory -j 1 flow-global-place
 	signoff run $(CONFIG) --early $(GLOBAL_PLACE_ODB) --out build/signoff/early -j $(SIGNOFF_CORES)
 	openroad -python -exit flow/scripts/check_floorplan.py $(GLOBAL_PLACE_ODB) \
-	    --min-routing-layer M1 --max-routing-layer M7
+	    --config flow/config.mk
 
 test: ci
 
@@ -95,7 +95,7 @@ own:
 	scripts/xprop_sim.sh
 	python3 tests/scan/scan_shift.py $(FINAL_ODB) $(FLOW_REPORTS)/scan_chains.rpt
 	openroad -python -exit flow/scripts/check_floorplan.py $(FINAL_ODB) \
-	    --min-routing-layer M1 --max-routing-layer M7 --growth 10
+	    --config flow/config.mk --growth 10
 	$(MAKE) --no-print-directory flat-timing
 
 # the ports timed flat in a test top, a chip register behind each keeping its budget, against the block alone

@@ -1,8 +1,9 @@
 # Culcairn-SCU constraints for the func and shift modes (ps, fF)
 
 # Mode
-# Sign-off sets SIGNOFF_MODE. The flow reads this file without it and gets func with scan_en free and the
-# scan ports on the core clock, so that its hold repair also covers the shift paths.
+# Sign-off sets SIGNOFF_MODE. The flow reads this file without it and gets func with scan_en free and every
+# scan port timed on its chain's clock (pclk for scan_in[7] and scan_out[7], clk for the others), so that its
+# hold repair also covers the shift paths.
 set flow [expr {![info exists ::env(SIGNOFF_MODE)]}]
 set mode [expr {$flow ? "func" : $::env(SIGNOFF_MODE)}]
 set shift [expr {$mode eq "shift"}]

@@ -2,6 +2,7 @@
 import argparse
 import os
 import re
+import subprocess
 import sys
 
 import odb
@@ -17,8 +18,7 @@ parser.add_argument("--chains", type=int, default=8)
 parser.add_argument("--output-buffer", type=float, default=4.0, help="largest gap from an output's buffer to its pin, um")
 parser.add_argument("--input-buffer", type=float, default=10.0, help="largest gap from an input's buffer to its pin, um")
 parser.add_argument("--top-layer", default="M7", help="highest signal routing layer")
-parser.add_argument("--min-routing-layer", default=os.environ.get("MIN_ROUTING_LAYER"))
-parser.add_argument("--max-routing-layer", default=os.environ.get("MAX_ROUTING_LAYER"))
+parser.add_argument("--config", required=True, help="design configuration that the flow reads")
 args = parser.parse_args(sys.argv[1:])
 
 failures = []
@@ -403,15 +403,51 @@ missing = flops - on_chain
 if missing:
     fail(f"{len(missing)} scan flip-flops on no chain, first {sorted(missing)[0]}")
 
-# routing layers: flow settings, then any signal wire
+# routing layers: the flow's settings, then any signal wire
+# The settings are read by asking ORFS's make to print them, so that the platform's defaults, the environment
+# and the design configuration resolve exactly as they do in the flow.
 top = tech.findLayer(args.top_layer)
-settings = {"MIN_ROUTING_LAYER": args.min_routing_layer, "MAX_ROUTING_LAYER": args.max_routing_layer}
-for variable, value in settings.items():
+names = ["MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "MIN_CLK_ROUTING_LAYER", "FASTROUTE_TCL", "PLATFORM_DIR"]
+settings = {}
+flow_home = os.environ.get("FLOW_HOME", "")
+flow_makefile = os.path.join(flow_home, "Makefile")
+if not os.path.isfile(args.config):
+    fail(f"no design configuration {args.config}")
+elif not flow_home or not os.path.isfile(flow_makefile):
+    fail(f"no ORFS Makefile under FLOW_HOME ({flow_home or 'not set'})")
+else:
+    command = ["make", "--no-print-directory", "-f", flow_makefile, f"DESIGN_CONFIG={os.path.abspath(args.config)}"]
+    result = subprocess.run(command + [f"print-{name}" for name in names], capture_output=True, text=True)
+    if result.returncode != 0:
+        message = (result.stderr.strip().splitlines() or ["no message"])[-1]
+        fail(f"make could not print the flow's settings (exit {result.returncode}): {message}")
+    for line in result.stdout.splitlines():
+        found = re.match(r"^([A-Z_]+): ?(.*)$", line)
+        if found and found.group(1) in names:
+            settings[found.group(1)] = found.group(2).strip()
+
+layers = {}
+for name in names[:3]:
+    value = settings.get(name, "")
     layer = tech.findLayer(value) if value else None
     if layer is None or layer.getRoutingLevel() == 0:
-        fail(f"{variable} not given or not a routing layer ({value})")
+        fail(f"{name} not found or not a routing layer ({value!r})")
     elif layer.getRoutingLevel() > top.getRoutingLevel():
-        fail(f"{variable} = {value} is above {args.top_layer}")
+        fail(f"{name} = {value} is above {args.top_layer}")
+    else:
+        layers[name] = layer
+for low_name in ("MIN_ROUTING_LAYER", "MIN_CLK_ROUTING_LAYER"):
+    if low_name in layers and "MAX_ROUTING_LAYER" in layers:
+        if layers[low_name].getRoutingLevel() > layers["MAX_ROUTING_LAYER"].getRoutingLevel():
+            fail(f"{low_name} is above MAX_ROUTING_LAYER")
+
+# The platform's global route script sets the layers from the three settings above. Another script could
+# set any layers, which this check does not read.
+fastroute = settings.get("FASTROUTE_TCL", "")
+platform_fastroute = os.path.join(settings.get("PLATFORM_DIR", ""), "fastroute.tcl")
+if fastroute and os.path.realpath(fastroute) != os.path.realpath(platform_fastroute):
+    fail(f"FASTROUTE_TCL is {fastroute}, not the platform's {platform_fastroute}")
+
 high_wires = set()
 routed = 0
 for net in block.getNets():
@@ -435,6 +471,9 @@ for term in block.getBTerms():
                 high_wires.add(term.getName())
 if high_wires:
     fail(f"{len(high_wires)} signal nets or pins above {args.top_layer}, first {sorted(high_wires)[0]}")
-print(f"routing: {settings['MIN_ROUTING_LAYER']} to {settings['MAX_ROUTING_LAYER']} set, {routed} nets routed")
+shown = {name: settings.get(name) or "?" for name in names}
+print(f"routing: signals on {shown['MIN_ROUTING_LAYER']} to {shown['MAX_ROUTING_LAYER']}, "
+      f"clocks on {shown['MIN_CLK_ROUTING_LAYER']} to {shown['MAX_ROUTING_LAYER']} "
+      f"in the flow's settings of {args.config}, {routed} nets routed")
 
 finish()
