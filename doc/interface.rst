@@ -154,8 +154,11 @@ wait state, and writes to COMMAND and ERROR, which wait as described below.
    * - 0x008
      - STATUS
      - RO
-     - [0] busy, [1] active set, [7:4] size k, [8] error, [9] input stream at a packet boundary,
-       [10] challenge input at a sequence boundary, [11] request pending
+     - [0] busy, a command running or a request open, [1] active set, [7:4] size, the k of the last
+       accepted command, less one after BUILD and after each PROVE round, [8] error, [9] input stream
+       at a packet boundary, [10] challenge input at a sequence boundary, [11] request pending.
+       STATUS does not show an output that is still completing a packet or message after an error, so
+       a COMMAND can be refused while STATUS reads busy 0, error 0 and both inputs at a boundary.
    * - 0x00C
      - ERROR
      - RW1C
@@ -176,7 +179,8 @@ wait state, and writes to COMMAND and ERROR, which wait as described below.
    * - 0x01C
      - FOLD_LATENCY
      - RO
-     - [4:0] largest challenge-to-first-fold latency of the last PROVE, in cycles
+     - [4:0] the largest challenge-to-first-fold latency of the running or last PROVE so far, in
+       cycles, 0 before its first fold
    * - 0x020
      - COMMAND_COUNT
      - RO
@@ -184,16 +188,19 @@ wait state, and writes to COMMAND and ERROR, which wait as described below.
 
 A read of any other address, or of an address whose bits 1:0 are not zero, returns 0 with
 apb_slverr. A write to a read-only or unmapped address sets
-apb_slverr and has no effect. Unused bits read as 0. apb_irq is
+apb_slverr and has no effect. Unused bits read as 0, and writes to them have no effect. apb_irq is
 (IRQ_ENABLE[0] and IRQ_STATUS[0]) or (IRQ_ENABLE[1] and IRQ_STATUS[1]), from a register.
 
 STATUS, ERROR, CYCLES, FOLD_LATENCY and COMMAND_COUNT are read from one snapshot of the core's state,
-which the bridge refreshes continuously, about every 15 ns. A read therefore never sees a counter half
-updated, and the fields of one read belong together. The snapshot lags the core by at most about
-four pclk periods.
+which the bridge captures about every three pclk periods (15 ns). A read therefore never sees a counter
+half updated, and the fields of one read belong together. A read that completes 45 ns (nine pclk
+periods) or more after the clk edge at which the core's state changed shows the change. The bound
+allows for a capture that just misses the change and for a synchronizer that resolves one edge late in
+each direction.
 
 A command completes when the core has finished with it: its last beat or message has been taken and
-its last bank write is done. IRQ_STATUS done is set when a snapshot shows COMMAND_COUNT changed.
+its last bank write is done. IRQ_STATUS done is set one pclk period after a snapshot shows
+COMMAND_COUNT changed.
 
 Requests and their order
 ------------------------
@@ -201,8 +208,13 @@ Requests and their order
 Writes to COMMAND and ERROR are requests to the core. One request is open at a time. A write to either
 register waits (apb_ready low) while a request is open or while the APB side's copy of the core reset
 is active, and completes once it can be sent. The request is open until a snapshot shows that the core
-has acted on it, and STATUS[11] is set meanwhile. STATUS busy reads as 1 while a command request is
-open, so a read of STATUS after a COMMAND write never shows the core idle before the command has run.
+has acted on it, and STATUS[11] is set meanwhile. Because STATUS busy includes an open request, a read
+of STATUS after a COMMAND write never shows the core idle before the command has run.
+
+The core accepts or refuses a command, or clears the ERROR bits, within five clk cycles (5 ns) after
+the write completes on APB. The request crosses a two-flop synchronizer and one register into clk, so
+the core acts at the fourth clk edge after the completion, or at the fifth where the synchronizer takes
+the request one edge late.
 
 The cases in which requests can meet are settled as follows.
 
@@ -219,6 +231,8 @@ The cases in which requests can meet are settled as follows.
      - Refused: ERROR[5]
    * - COMMAND with an unknown code
      - Refused: ERROR[6]
+   * - COMMAND that meets more than one of the three cases above
+     - One bit is set, busy before code before size. An unknown code sets ERROR[6] whatever the size.
    * - ERROR cleared while an output is still completing a packet after an error
      - The bits clear. The output still completes its packet with inverted parity, and the core stays
        not idle until it has.
@@ -252,8 +266,11 @@ Resets
        values, the bridge's APB side is cleared, and writes to COMMAND and ERROR wait until its copy of
        the core reset has ended.
    * - presetn alone
-     - The APB registers reset to 0 (IRQ_ENABLE, IRQ_STATUS, COMMAND) and the bridge's core side is
-       cleared. A running command goes on; its completion is seen in the next snapshot.
+     - The APB registers reset to 0 (IRQ_ENABLE, IRQ_STATUS, COMMAND), and the bridge's core side is
+       held in reset from the second clk edge after presetn falls. A running command goes on, and its
+       completion is seen in the next snapshot. A completion before the first snapshot after the reset
+       sets no done, and COMMAND_COUNT shows it. A request written shortly before the reset may be acted
+       on or lost, and COMMAND_COUNT and ERROR show which.
    * - both
      - Both of the above
    * - minimum length

@@ -154,13 +154,28 @@ The links keep their framing through an error:
 * An output holds a beat that it has presented until the beat is taken. It then completes the packet or
   round message at its full length, with tlast or tr_msg_last in place and every parity bit inverted,
   so that the receiver discards it. If the transcript node is waiting for a round message when PROVE
-  stops, the core sends a whole message with inverted parity.
+  stops, the core sends a whole message with inverted parity. Each PROVE challenge beat without
+  tr_chal_last that the core takes, or discards after a stop, is answered by a round message, and a beat
+  with tr_chal_last by none. After a stop the core presents each message that it still owes a few
+  cycles after the beat that it answers has been taken or discarded, never before the node has sent
+  that beat. The node takes the message and then sends its abandon beat. So when PROVE stops before
+  lambda or r_m (m < k) has arrived, the node sends that beat as usual, the core discards it and
+  presents an inverted message, and the node's abandon beat ends the sequence. The same holds when r_k,
+  or lambda at k = 0, arrives without tr_chal_last. When PROVE stops at a beat with tr_chal_last (for
+  example lambda with tr_chal_last at k > 0, a framing error), no message follows and the challenge
+  input is at a boundary.
 * The input stream keeps s_axis_tready high and discards beats up to and including the next tlast, if a
   packet is in progress.
 * The challenge input takes and discards beats, if a challenge sequence is in progress, up to and
   including the next beat with tr_chal_last. The node ends every challenge sequence with such a beat:
   the last challenge of EQ or PROVE, or an abandon beat that it sends after a round message with
   inverted parity.
+
+A stream packet is in progress once its LOAD has taken its first beat, and a challenge sequence once
+its command is accepted. A LOAD stopped before its first beat leaves the input at a boundary, and its
+packet, if the router still sends it, is the next LOAD's data. Discarded beats are not checked. A
+stopped command does not complete, and the active set, the size and the banks that it was writing are
+undefined.
 
 The core accepts a new command only when it is idle: no command running, the ERROR register clear, both
 inputs at a boundary and both outputs finished with their packet or message. A command written at any
@@ -300,7 +315,7 @@ write is presented (chip enable and write enable high) the core takes at most 14
 tr_chal_ready is already high then, because it rises while the last beat of the round message is
 presented, and the fold's first pair, with its differences and their pre-adds, is read and formed while
 the message is out. Only the challenge's own pre-add follows the challenge. The sequencer measures this
-latency in every round, and FOLD_LATENCY gives the largest value of the last PROVE.
+latency in every round and shows the largest in FOLD_LATENCY.
 
 Throughput
 ~~~~~~~~~~
