@@ -75,8 +75,7 @@
       "+test=reset_apb +seed=1",
       "+test=reset_apb +seed=2",
       "+test=reset_both +seed=1",
-      "+test=reset_both +seed=2",
-      "+test=completion"
+      "+test=reset_both +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2453,6 +2453,7 @@ package scu_bench_pkg;
         "errors": begin
           test_errors();
           test_parity();
+          test_completion();
         end
         "parity": test_parity();
         "completion": test_completion();
