@@ -439,3 +439,16 @@ One row per run that decided something. Figures at SS unless noted; slacks in ps
      - clean (routing and drc groups passed)
      - 75,928 placed
      - README (Status), r39/make_signoff_lines.txt
+   * - r40
+     - 601c6bc from a clean checkout (scan capture check on apb_ready, shared corner libraries)
+     - make signoff reached SIGNOFF PASS (28 groups); its base layout repeated r37's detailed routing
+       (ECO round 0 at -10.04), not r36's, and the ECO was clean after round 1. The machine was
+       replaced while its own checks and views ran, so the run has no end, no exit status and no
+       kept build
+     - -10.0 before the ECO
+     - 
+     - 
+     - 
+     - 
+     - 
+     - this row
