@@ -452,3 +452,27 @@ One row per run that decided something. Figures at SS unless noted; slacks in ps
      - 
      - 
      - this row
+   * - r41
+     - 6418726 from a clean checkout (the mended RTL, the bench not yet following it)
+     - make signoff stopped in detailed routing, since the bench of that commit still expected the old
+       owed-message behaviour; global route 0 overflow, its setup repair ended at -2.6 ps against the
+       flow's 20 ps margin, 251 hold buffers
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 75,545 at global route
+     - this row
+   * - r42
+     - 47ba226 from a clean checkout
+     - make signoff stopped in detailed routing: the bench then listed 13 runs and sign-off's design group
+       allows 12 (CI on b0703ef failed there). Its placed database equals r41's, its clock tree
+       database differs in content with logs equal but for paths
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - this row
