@@ -476,3 +476,15 @@ One row per run that decided something. Figures at SS unless noted; slacks in ps
      - 
      - 
      - this row
+   * - r43
+     - af877e7 from a clean checkout (the mended RTL and the bench that checks it)
+     - make signoff: base layout with 0 global-route overflow; the ECO's first hold step stopped on
+       DRT-1231 (u_fold/set_b_write1$_SDFF_PP0_/SE) and routed clean on its retry; round 2 was running
+       at 01:40 UTC. 20 pins of u_fold/net14276 over the 320 ps slew limit at SS after round 1
+     - -0.15 after ECO round 1 (-25.9 before the ECO)
+     - -0.15
+     - +21.4 (SS), +5.1 (FF)
+     - 0
+     - 
+     - 75,641 after ECO round 1
+     - r43/make_signoff_lines.txt
