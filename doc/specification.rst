@@ -800,6 +800,25 @@ is 15.6 ps, and r09's worst slack moved by 17.9 ps from global route to extracti
 before detailed routing (placement, after the tree, after global route) therefore aims 20 ps above zero
 (SCU_SETUP_MARGIN in flow/config.mk), and the ECO repairs the rest against the extraction itself.
 
+Slew before routing
+-------------------
+
+The repairs before routing keep slew 20% below the 320 ps limit on estimated wires (SLEW_MARGIN in
+flow/config.mk), after two wide nets of the fold unit reached 338 ps at SS and 366 ps at FF once
+routed in run r23. On wide nets the routed wire is slower than any such margin covers. On run r43's
+routed layout the 57 signal nets of 64 pins or more read on average 1.47 times the slew that the
+placement estimate gives for the same placement at SS, and up to 2.6 times: u_fold/net14276, a BUFx10
+from the sequencer's fold_select[23] to 82 loads, read 128 ps estimated and 332 ps extracted, with 103
+of its 120 um of wire on M2 and M3. Twenty of its pins stayed over the limit after the ECO, and its far
+loads carried the worst setup path before the ECO (-25.9 ps, 160 ps in one AO21 fed by that slew). Of
+the 985 signal nets of more than 24 pins on that layout, none of 32 pins or fewer read more than 247 ps (make flow-wide-nets, runs/r43/wide_nets_summary.txt).
+
+Each repair before detailed routing (resizing after global placement, the repair after the clock tree
+and the repair after global routing) therefore works under a fanout limit of 30 loads
+(SCU_MAX_FANOUT, flow/scripts/fanout_limit.tcl) and builds a buffer tree in place of a wider signal
+net. The limit also keeps every signal net below the ECO's 32-pin wide-net rule (ECO below). Clock nets
+are the tree builder's and are not limited. Sign-off's constraints and the ECO carry no fanout limit.
+
 ECO
 ---
 

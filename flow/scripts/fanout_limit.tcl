@@ -1,6 +1,6 @@
 # Fanout limit for the repairs before detailed routing
 # The repairs before routing judge slew on estimated wires, and on wide nets the routed wire is far
-# slower than the estimate. On run r43's routed layout the signal nets of more than 64 pins read on
+# slower than the estimate. On run r43's routed layout the signal nets of 64 pins or more read on
 # average 1.47 times the slew that the placement estimate gives on the same placement at SS, and up to
 # 2.6 times: u_fold/net14276, a BUFx10 from the sequencer's fold_select[23] to 82 loads, read 128 ps
 # estimated and 332 ps extracted, against the 320 ps limit, with 103 of its 120 um of wire on M2 and M3.
