@@ -480,12 +480,13 @@ One row per run that decided something. Figures at SS unless noted; slacks in ps
      - af877e7 from a clean checkout (the mended RTL and the bench that checks it)
      - make signoff: base layout with 0 global-route overflow; the ECO's first hold step stopped on
        DRT-1231 (u_fold/set_b_write1$_SDFF_PP0_/SE) and routed clean on its retry; the ECO kept round 2
-       (round limit), with 20 pins of u_fold/net14276 over the 320 ps slew limit at SS; its last stage
-       was running at 02:09 UTC, before the sign-off command
+       (round limit), with 20 pins of u_fold/net14276 over the 320 ps slew limit at SS; the session's
+       stop ended it in the ECO's last stage, before the sign-off command. Its base layout's wide nets
+       (r43/wide_nets_summary.txt) gave the fanout limit of d330a2f
      - +0.09 after ECO round 2 (-25.9 before the ECO)
      - 0
      - +21.4 (SS), +5.1 (FF)
      - 0
      - 
      - 75,641 after ECO round 2
-     - r43/make_signoff_lines.txt
+     - r43/make_signoff_lines.txt, r43/wide_nets_summary.txt
