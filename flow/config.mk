@@ -50,10 +50,6 @@ export PDN_TCL = $(SCU_FLOW_DIR)/scripts/pdn.tcl
 # and reached 338 ps at SS and 366 ps at FF once routed, against the 320 ps limit, so every slew repair
 # before routing keeps 20% below the limit.
 export SLEW_MARGIN = 20
-# Wide nets are split into buffer trees before routing (flow/scripts/fanout_limit.tcl)
-export SCU_MAX_FANOUT = 30
-export PRE_RESIZE_TCL = $(SCU_FLOW_DIR)/scripts/fanout_limit.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(SCU_FLOW_DIR)/scripts/fanout_limit.tcl
 # Timing repair on wire-load models at the floorplan takes minutes and is redone on placed wires below
 export REMOVE_ABC_BUFFERS = 1
 export POST_GLOBAL_PLACE_TCL = $(SCU_FLOW_DIR)/scripts/global_place_post.tcl

@@ -4,7 +4,6 @@
 # SDC_FILE is unset in this stage, so the flow passes the constraints as SCU_SDC
 set ::clock_tree_built 1
 source $::env(SCU_SDC)
-source $::env(SCU_FLOW_DIR)/scripts/fanout_limit.tcl
 
 # Leaf level of the small gated clock nets taken out
 source $::env(SCU_FLOW_DIR)/scripts/clock_leaf_merge.tcl

@@ -208,7 +208,7 @@ global_route -start_incremental
 # net, beside the half of its registers farther from the buffer (halved along the wider side of their
 # box), which then hang on the copy. Both halves keep their number of buffer levels, and the hold step
 # routes the three nets again (the copy's input net, the old and the new net).
-proc clock_pin_slew {iterm} {
+proc pin_slew {iterm} {
   set pin [get_pins -quiet [$iterm getName]]
   if {[llength $pin] != 1} {
     error "ECO: the timer has no pin [$iterm getName]"
@@ -223,6 +223,67 @@ proc is_register_clock {iterm} {
 proc item_centre {iterm} {
   set box [[$iterm getInst] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+# A copy of a net's driving buffer on the same input net, beside the half of the given loads farther from
+# the buffer (halved along the wider side of their box), which then hang on the copy. The copy and its
+# net are named after the first free index; returns the input net, the copy, its net, the moved loads and
+# the copy's centre before legalization.
+proc split_far_half {block net buffer loads cell_prefix net_prefix} {
+  set points [lmap iterm $loads {list $iterm {*}[item_centre $iterm]}]
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set points [lsort -integer -index $axis $points]
+  set middle [expr {[llength $points] / 2}]
+  set halves [list [lrange $points 0 [expr {$middle - 1}]] [lrange $points $middle end]]
+  set buffer_box [$buffer getBBox]
+  set buffer_x [expr {([$buffer_box xMin] + [$buffer_box xMax]) / 2}]
+  set buffer_y [expr {([$buffer_box yMin] + [$buffer_box yMax]) / 2}]
+  set centres {}
+  set distances {}
+  foreach half $halves {
+    set x [expr {round(double([tcl::mathop::+ {*}[lmap point $half {lindex $point 1}]]) / [llength $half])}]
+    set y [expr {round(double([tcl::mathop::+ {*}[lmap point $half {lindex $point 2}]]) / [llength $half])}]
+    lappend centres [list $x $y]
+    lappend distances [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
+  }
+  set far [expr {[lindex $distances 1] > [lindex $distances 0] ? 1 : 0}]
+  set index 0
+  while {[$block findInst $cell_prefix$index] ne "NULL" || [$block findNet $net_prefix$index] ne "NULL"} {
+    incr index
+  }
+  set copy [odb::dbInst_create $block [$buffer getMaster] $cell_prefix$index]
+  set copy_net [odb::dbNet_create $block $net_prefix$index]
+  $copy_net setSigType [$net getSigType]
+  set input_net [[$buffer findITerm A] getNet]
+  [$copy findITerm A] connect $input_net
+  [$copy findITerm Y] connect $copy_net
+  set moved {}
+  foreach point [lindex $halves $far] {
+    set iterm [lindex $point 0]
+    $iterm disconnect
+    $iterm connect $copy_net
+    lappend moved $iterm
+  }
+  lassign [lindex $centres $far] x y
+  set master [$copy getMaster]
+  $copy setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $copy setPlacementStatus PLACED
+  set units [$block getDbUnitsPerMicron]
+  set centre [format "(%.1f, %.1f) um" [expr {double($x) / $units}] [expr {double($y) / $units}]]
+  return [list $input_net $copy $copy_net $moved $centre]
+}
+# Cells and nets made in the database directly leave the estimates out of step (EST-0104), so the
+# parasitics are set up again as above, and the three nets of each split, whose SPEF entries still
+# hold the old wires, are estimated from placement, as the hold step does for every changed net.
+proc split_parasitics {spef split_nets} {
+  estimate_parasitics -placement
+  read_spef $spef
+  foreach changed $split_nets {
+    est::estimate_parasitic_net [get_nets -quiet [$changed getName]]
+  }
+  sta::delays_invalid
 }
 if {$step eq "setup"} {
   set clock_slew_limit $::env(SCU_ECO_CLOCK_SLEW)
@@ -240,7 +301,7 @@ if {$step eq "setup"} {
       }
       if {[is_register_clock $iterm]} {
         lappend registers $iterm
-        set worst [expr {max($worst, [clock_pin_slew $iterm])}]
+        set worst [expr {max($worst, [pin_slew $iterm])}]
       } else {
         incr others
       }
@@ -261,65 +322,73 @@ if {$step eq "setup"} {
   set split_nets {}
   foreach split $splits {
     lassign $split net buffer registers worst
-    # halves along the wider side of the registers' box
-    set points [lmap iterm $registers {list $iterm {*}[item_centre $iterm]}]
-    set xs [lmap point $points {lindex $point 1}]
-    set ys [lmap point $points {lindex $point 2}]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-      >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-    set points [lsort -integer -index $axis $points]
-    set middle [expr {[llength $points] / 2}]
-    set halves [list [lrange $points 0 [expr {$middle - 1}]] [lrange $points $middle end]]
-    set buffer_box [$buffer getBBox]
-    set buffer_x [expr {([$buffer_box xMin] + [$buffer_box xMax]) / 2}]
-    set buffer_y [expr {([$buffer_box yMin] + [$buffer_box yMax]) / 2}]
-    set centres {}
-    set distances {}
-    foreach half $halves {
-      set x [expr {round(double([tcl::mathop::+ {*}[lmap point $half {lindex $point 1}]]) / [llength $half])}]
-      set y [expr {round(double([tcl::mathop::+ {*}[lmap point $half {lindex $point 2}]]) / [llength $half])}]
-      lappend centres [list $x $y]
-      lappend distances [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
-    }
-    set far [expr {[lindex $distances 1] > [lindex $distances 0] ? 1 : 0}]
-    # the copy, named after the first free index
-    set index 0
-    while {[$block findInst clkbuf_eco_split_$index] ne "NULL" || [$block findNet clknet_eco_split_$index] ne "NULL"} {
-      incr index
-    }
-    set copy [odb::dbInst_create $block [$buffer getMaster] clkbuf_eco_split_$index]
-    set copy_net [odb::dbNet_create $block clknet_eco_split_$index]
-    $copy_net setSigType CLOCK
-    set input_net [[$buffer findITerm A] getNet]
-    [$copy findITerm A] connect $input_net
-    [$copy findITerm Y] connect $copy_net
-    foreach point [lindex $halves $far] {
-      set iterm [lindex $point 0]
-      $iterm disconnect
-      $iterm connect $copy_net
-    }
-    lassign [lindex $centres $far] x y
-    set master [$copy getMaster]
-    $copy setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-    $copy setPlacementStatus PLACED
+    lassign [split_far_half $block $net $buffer $registers clkbuf_eco_split_ clknet_eco_split_] input_net copy copy_net moved centre
     lappend split_nets $input_net $net $copy_net
     incr split_count
-    puts [format "ECO clock net %s: %.1f ps at SS over %.1f, %d of its %d registers moved to %s at (%.1f, %.1f) um" \
-      [$net getName] $worst $clock_slew_limit [llength [lindex $halves $far]] [llength $registers] [$copy getName] \
-      [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]]
+    puts [format "ECO clock net %s: %.1f ps at SS over %.1f, %d of its %d registers moved to %s at %s" \
+      [$net getName] $worst $clock_slew_limit [llength $moved] [llength $registers] [$copy getName] \
+      $centre]
   }
-  # Cells and nets made in the database directly leave the estimates out of step (EST-0104), so the
-  # parasitics are set up again as above, and the three nets of each split, whose SPEF entries still
-  # hold the old wires, are estimated from placement, as the hold step does for every changed net.
   if {$split_count} {
-    estimate_parasitics -placement
-    read_spef $spef
-    foreach changed $split_nets {
-      est::estimate_parasitic_net [get_nets -quiet [$changed getName]]
-    }
-    sta::delays_invalid
+    split_parasitics $spef $split_nets
   }
   puts "ECO clock nets split for slew: $split_count of [llength $splits] over $clock_slew_limit ps at SS"
+}
+
+# Signal nets with too little slew margin split
+# A signal net's routed wire can be much slower than the estimate that the repairs before routing judged
+# it by. In run r43, u_fold/net14276, a BUFx10 from the sequencer's fold_select[23] to 82 loads over
+# 26 x 13 um with 103 of its 120 um of wire on M2 and M3, read 128 ps on the placement estimate and
+# 332 ps once extracted at SS, 348 ps at FF, against Liberty's 320 ps limit (runs/r43/wide_nets_summary.txt).
+# The slew repair below left it over the limit in both of r43's ECO rounds, and its far loads carried the
+# worst setup path before the ECO. So the setup step measures every signal net's input pins at SS, and a
+# net driven by a buffer with a pin above SCU_ECO_SIGNAL_SLEW ps gets a second driver as a clock net
+# does above: a copy of its buffer beside the far half of its loads. The threshold leaves room for the
+# fast corner, which read 1.05 times the slow corner's slew on that net's worst pins. A net that drives
+# a port or whose driver is not a buffer is reported and left to the slew repair.
+if {$step eq "setup"} {
+  set signal_slew_limit $::env(SCU_ECO_SIGNAL_SLEW)
+  set splits {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" || [$net isSpecial]} {
+      continue
+    }
+    set worst 0.0
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+        set worst [expr {max($worst, [pin_slew $iterm])}]
+      }
+    }
+    if {$worst <= $signal_slew_limit} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {[llength [$net getBTerms]] || [llength $loads] < 2 || $driver eq "NULL"
+        || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      puts [format "ECO signal net %s: %.1f ps at SS over %.1f, not split (%d loads, %d ports, driver %s)" \
+        [$net getName] $worst $signal_slew_limit [llength $loads] [llength [$net getBTerms]] \
+        [expr {$driver eq "NULL" ? "none" : [[[$driver getInst] getMaster] getName]}]]
+      continue
+    }
+    lappend splits [list $net [$driver getInst] $loads $worst]
+  }
+  set split_count 0
+  set split_nets {}
+  foreach split $splits {
+    lassign $split net buffer loads worst
+    lassign [split_far_half $block $net $buffer $loads sigbuf_eco_split_ signet_eco_split_] input_net copy copy_net moved centre
+    lappend split_nets $input_net $net $copy_net
+    incr split_count
+    puts [format "ECO signal net %s: %.1f ps at SS over %.1f, %d of its %d loads moved to %s (%s) at %s" \
+      [$net getName] $worst $signal_slew_limit [llength $moved] [llength $loads] [$copy getName] \
+      [[$copy getMaster] getName] $centre]
+  }
+  if {$split_count} {
+    split_parasitics $spef $split_nets
+  }
+  puts "ECO signal nets split for slew: $split_count of [llength $splits] over $signal_slew_limit ps at SS"
 }
 
 # Clock nets held
