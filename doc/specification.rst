@@ -800,24 +800,39 @@ is 15.6 ps, and r09's worst slack moved by 17.9 ps from global route to extracti
 before detailed routing (placement, after the tree, after global route) therefore aims 20 ps above zero
 (SCU_SETUP_MARGIN in flow/config.mk), and the ECO repairs the rest against the extraction itself.
 
-Slew before routing
--------------------
+Signal slew
+-----------
 
 The repairs before routing keep slew 20% below the 320 ps limit on estimated wires (SLEW_MARGIN in
 flow/config.mk), after two wide nets of the fold unit reached 338 ps at SS and 366 ps at FF once
 routed in run r23. On wide nets the routed wire is slower than any such margin covers. On run r43's
 routed layout the 57 signal nets of 64 pins or more read on average 1.47 times the slew that the
 placement estimate gives for the same placement at SS, and up to 2.6 times: u_fold/net14276, a BUFx10
-from the sequencer's fold_select[23] to 82 loads, read 128 ps estimated and 332 ps extracted, with 103
-of its 120 um of wire on M2 and M3. Twenty of its pins stayed over the limit after the ECO, and its far
-loads carried the worst setup path before the ECO (-25.9 ps, 160 ps in one AO21 fed by that slew). Of
-the 985 signal nets of more than 24 pins on that layout, none of 32 pins or fewer read more than 247 ps (make flow-wide-nets, runs/r43/wide_nets_summary.txt).
+from the sequencer's fold_select[23] to 82 loads, read 128 ps estimated and 332 ps extracted (348 ps
+at FF), with 103 of its 120 um of wire on M2 and M3. Twenty of its pins stayed over the limit after
+both of r43's ECO rounds, and its far loads carried the worst setup path before the ECO (-25.9 ps,
+160 ps in one AO21 fed by that slew). Of the 985 signal nets of more than 24 pins on that layout, none
+of 32 pins or fewer read more than 247 ps (make flow-wide-nets, runs/r43/wide_nets_summary.txt).
 
-Each repair before detailed routing (resizing after global placement, the repair after the clock tree
-and the repair after global routing) therefore works under a fanout limit of 30 loads
-(SCU_MAX_FANOUT, flow/scripts/fanout_limit.tcl) and builds a buffer tree in place of a wider signal
-net. The limit also keeps every signal net below the ECO's 32-pin wide-net rule (ECO below). Clock nets
-are the tree builder's and are not limited. Sign-off's constraints and the ECO carry no fanout limit.
+A fanout limit of 30 loads in every repair before routing was tried in run r44 (d330a2f) and taken
+out: the repair built 1,164 buffers in 713 nets at placement, as chains of small buffers whose nets of
+30 loads read up to 223 ps on the global-route estimate at SS, setup after the repair at global route
+ended at -12.6 ps against r43's -2.6 ps, and the scan_en paths' worst max-delay slack at SS fell from
+30.5 ps to 23.3 ps. r44 was stopped in detailed routing.
+
+The ECO's setup step therefore measures every signal net's input pins at SS against the extraction,
+and a net driven by a buffer with a pin above SCU_ECO_SIGNAL_SLEW (280 ps) gets a second driver, as a
+clock net over its own threshold does (ECO below): a copy of its buffer on the same input net, beside
+the far half of its loads, which then hang on the copy. The hold step legalizes the copy and routes
+the three nets again. The 40 ps below the limit leave room for the fast corner, which read 1.05 times
+the slow corner's slew on net14276's worst pins. A net that drives a port or whose driver is not a
+buffer is listed in the step's log and left to the slew repair: on r43's base layout five nets of the
+fold unit, each a flip-flop with two loads, read 282.9 to 321.2 ps at SS on that list; the one over
+the limit, u_fold/_01893_, no longer was after r43's first ECO round, whose 20 pins over were all
+net14276's. On r43's base layout the step split net14276
+(41 of 82 loads moved) and u_fold/net11817 (288.9 ps, 23 of 47 loads), and the round's setup repair
+then ended at -0.4 ps estimated with 66 endpoints to repair, against 79 without the split (a trial of
+the setup step on a copy of r43's layout, the same script as run r45).
 
 ECO
 ---

@@ -490,3 +490,29 @@ One row per run that decided something. Figures at SS unless noted; slacks in ps
      - 
      - 75,641 after ECO round 2
      - r43/make_signoff_lines.txt, r43/wide_nets_summary.txt
+   * - r44
+     - d330a2f from a clean checkout (fanout limit of 30 loads in the repairs before routing)
+     - make signoff stopped in detailed routing: resizing after global placement built 1,164 buffers in
+       713 nets, the repair at global route ended at -12.6 ps (r43: -2.6 ps), nets of 30 loads read up
+       to 223 ps on the global-route estimate, and the scan_en max-delay paths' worst slack at SS fell
+       to 23.3 ps (r43: 30.5 ps; the message of 1f40262 gives 380 ps, against r43's fast-corner figure,
+       which is wrong); global route 0 overflow. The limit was taken out in 1f40262
+     - -12.6 at global route
+     - -26.0 at global route
+     - 
+     - 0
+     - 
+     - 76,808 at global route
+     - this row
+   * - r45
+     - 1f40262 from a clean checkout (the ECO splits buffer-driven signal nets above 280 ps at SS)
+     - make signoff: placement, tree and global route as r43 (-7.1 ps at global route, 0 overflow), and
+       its detailed route equals r43's (the same database checksum); its ECO was running when this row
+       was written
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - this row
