@@ -487,6 +487,89 @@ if {$step eq "setup"} {
   puts "ECO cells held on nets of $::env(SCU_ECO_WIDE_NET) pins or more: [dict size $held]"
   repair_timing -setup -setup_margin $::env(SCU_ECO_SETUP_MARGIN) -skip_buffer_removal -skip_gate_cloning \
     -skip_buffering -skip_pin_swap -verbose
+  # Sizes tried on the paths that still fail or nearly do
+  # In run r45 the repair left one endpoint, u_operand/b_value[28], at -0.4 ps in round 1 and -0.6 ps in
+  # round 2: its gates were all SLVT, several of them x1, such as an XOR2x1 driving the 4.6 fF input of
+  # an AND2x4. The repair resized none of them, nor did it in a trial on r45's round-1 database with the
+  # path's held cells released. On the worst path of each endpoint below SCU_ECO_SIZE_TARGET ps, at most SCU_ECO_RELEASE_ENDS of them, every
+  # data cell is therefore tried at each other drive and Vt of its own function that the flow may use,
+  # and a size is kept only where it raises the worst setup slack at SS and adds no negative slack, in up
+  # to three passes while the worst slack is below the target and the pass before kept a size. The target
+  # leaves room for what routing takes: that endpoint lost 0.2 ps from estimate to routed timing in r45's
+  # round 1. A held cell so resized routes its wide net again, which the round's routed timing judges.
+  set kept 1
+  set tried {}
+  for {set pass 1} {$pass <= 3 && $kept && [worst_slack -max] < $::env(SCU_ECO_SIZE_TARGET)} {incr pass} {
+    set kept 0
+    set failing 0
+    foreach path_end [find_timing_paths -path_delay max -slack_max $::env(SCU_ECO_SIZE_TARGET) \
+        -group_path_count $::env(SCU_ECO_RELEASE_ENDS) -endpoint_path_count 1] {
+      incr failing
+      foreach pin [[$path_end path] pins] {
+        if {[$pin is_top_level_port] || ![$pin is_driver]} {
+          continue
+        }
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        set name [$inst getName]
+        if {[dict exists $tried $name $pass]} {
+          continue
+        }
+        dict set tried $name $pass 1
+        set clocked 0
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            set clocked 1
+          }
+        }
+        set master [[$inst getMaster] getName]
+        if {$clocked || ![regexp {^(.+)x[0-9p]+f?_ASAP7_75t_(L|R|SL)$} $master -> function]} {
+          continue
+        }
+        set candidates {}
+        foreach lib_cell [get_lib_cells -quiet */${function}x*_ASAP7_75t_*] {
+          set candidate [get_name $lib_cell]
+          if {$candidate eq $master || ![regexp "^${function}x\[0-9p\]+f?_ASAP7_75t_(L|R|SL)\$" $candidate]} {
+            continue
+          }
+          set usable 1
+          foreach pattern $::env(DONT_USE_CELLS) {
+            if {[string match $pattern $candidate]} {
+              set usable 0
+            }
+          }
+          if {$usable} {
+            lappend candidates $lib_cell
+          }
+        }
+        set sta_inst [$pin instance]
+        set best_master $master
+        set best_wns [worst_slack -max]
+        set best_tns [total_negative_slack -max]
+        set was_held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        foreach lib_cell $candidates {
+          replace_cell $sta_inst $lib_cell
+          set wns [worst_slack -max]
+          set tns [total_negative_slack -max]
+          if {$wns > $best_wns + 1e-4 && $tns >= $best_tns - 1e-4} {
+            set best_master [get_name $lib_cell]
+            set best_wns $wns
+            set best_tns $tns
+          }
+        }
+        replace_cell $sta_inst [lindex [get_lib_cells */$best_master] 0]
+        $inst setDoNotTouch $was_held
+        if {$best_master ne $master} {
+          incr kept
+          puts [format "ECO size pass %d: %s %s to %s, worst setup slack %.2f ps" \
+            $pass $name $master $best_master $best_wns]
+        }
+      }
+    }
+    puts [format "ECO size pass %d on the worst paths of %d endpoints below %s ps: %d resized, worst setup slack %.2f ps" \
+      $pass $failing $::env(SCU_ECO_SIZE_TARGET) $kept [worst_slack -max]]
+  }
   dict for {name inst} $held {
     $inst setDoNotTouch 0
   }
