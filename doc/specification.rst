@@ -871,6 +871,17 @@ cell with a pin on a net of 32 pins or more as it is, and such a net keeps its w
 clock wires, where it is only a neighbour of a changed cell. On the same layout the round then ended at
 +15.0 ps (run r20).
 
+The repair can leave a path short that another size of its own gates would mend. In run r45 one
+endpoint, u_operand/b_value[28], stayed at -0.4 ps after round 1's setup repair and -0.6 ps after
+round 2's: its 26 gates were all SLVT, several of them x1, and the repair resized none of them, nor
+did it in a trial with that path's held cells released. After the repair, the setup step therefore
+tries each data cell on the worst path of every endpoint below 5 ps (SCU_ECO_SIZE_TARGET, at most 20
+endpoints) at every other drive and Vt of its function that the flow may use, held cells included,
+and keeps a size only where the worst setup slack at SS rises and the negative slack does not grow, in
+up to three passes while the worst slack stays below 5 ps. A held cell so resized routes its wide net
+again, which the round's routed timing then judges. On r45's round-1 database the round-2 setup step
+so resized four cells and read +1.9 ps on its estimate, against -0.6 ps before.
+
 The next round's setup step times the last one first and applies the stop rule. The loop stops when a
 round is clean (setup and hold met at both corners, no slew, capacitance or fanout violation), when
 setup slack gained less than 1 ps over the round before, or after SCU_ECO_ROUNDS rounds (two in

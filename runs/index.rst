@@ -507,12 +507,27 @@ One row per run that decided something. Figures at SS unless noted; slacks in ps
    * - r45
      - 1f40262 from a clean checkout (the ECO splits buffer-driven signal nets above 280 ps at SS)
      - make signoff: placement, tree and global route as r43 (-7.1 ps at global route, 0 overflow), and
-       its detailed route equals r43's (the same database checksum); its ECO was running when this row
-       was written
-     - 
-     - 
-     - 
+       its detailed route equals r43's (the same database checksum). ECO round 1 split u_fold/net14276
+       and u_fold/net11817 and left no slew over; its hold step stopped on DRT-1231 at
+       u_fold/set_b_write1$_SDFF_PP0_/SE, as in r43, and routed clean on its retry; round 2 gained
+       nothing, and the ECO kept round 1. SIGNOFF FAIL on the slack group alone: u_operand/b_value[28]
+       -0.63 ps at SS, whose gates the setup repair resized in neither round (this gave 016d9ab).
+       The session's stop ended the run in its pin-access check, after the views
+     - -0.63 (-25.9 before the ECO)
+     - -0.63
+     - +5.1 (FF), +21.4 (SS)
      - 0
+     - 0
+     - 75,642
+     - r45/make_signoff_lines.txt, r45/floorplan.png
+   * - r46
+     - 016d9ab from a clean checkout (the ECO tries each size of a data cell's function on the worst
+       paths below 5 ps)
+     - make signoff, running when this row was written
+     - 
+     - 
+     - 
+     - 
      - 
      - 
      - this row
