@@ -523,7 +523,28 @@ One row per run that decided something. Figures at SS unless noted; slacks in ps
    * - r46
      - 016d9ab from a clean checkout (the ECO tries each size of a data cell's function on the worst
        paths below 5 ps)
+     - make signoff; its machine stopped before it reached a verdict, and none of its results was kept
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - this row
+   * - r47
+     - f6ac8b0 from a clean checkout (the design and flow of 016d9ab)
      - make signoff, running when this row was written
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - this row
+   * - r47b
+     - a745e8c from a clean checkout, branch eco-size-10 (the size trial on endpoints below 10 ps, at
+       most 40 of them)
+     - make signoff beside r47, running when this row was written
      - 
      - 
      - 
