@@ -502,69 +502,73 @@ if {$step eq "setup"} {
   for {set pass 1} {$pass <= 3 && $kept && [worst_slack -max] < $::env(SCU_ECO_SIZE_TARGET)} {incr pass} {
     set kept 0
     set failing 0
+    # The paths' driving instances are listed before any cell is resized: a resize updates the timing
+    # and so frees the path objects that find_timing_paths returned
+    set sta_insts {}
     foreach path_end [find_timing_paths -path_delay max -slack_max $::env(SCU_ECO_SIZE_TARGET) \
         -group_path_count $::env(SCU_ECO_RELEASE_ENDS) -endpoint_path_count 1] {
       incr failing
       foreach pin [[$path_end path] pins] {
-        if {[$pin is_top_level_port] || ![$pin is_driver]} {
+        if {![$pin is_top_level_port] && [$pin is_driver]} {
+          lappend sta_insts [$pin instance]
+        }
+      }
+    }
+    foreach sta_inst $sta_insts {
+      set inst [sta::sta_to_db_inst $sta_inst]
+      set name [$inst getName]
+      if {[dict exists $tried $name $pass]} {
+        continue
+      }
+      dict set tried $name $pass 1
+      set clocked 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+          set clocked 1
+        }
+      }
+      set master [[$inst getMaster] getName]
+      if {$clocked || ![regexp {^(.+)x[0-9p]+f?_ASAP7_75t_(L|R|SL)$} $master -> function]} {
+        continue
+      }
+      set candidates {}
+      foreach lib_cell [get_lib_cells -quiet */${function}x*_ASAP7_75t_*] {
+        set candidate [get_name $lib_cell]
+        if {$candidate eq $master || ![regexp "^${function}x\[0-9p\]+f?_ASAP7_75t_(L|R|SL)\$" $candidate]} {
           continue
         }
-        set inst [sta::sta_to_db_inst [$pin instance]]
-        set name [$inst getName]
-        if {[dict exists $tried $name $pass]} {
-          continue
-        }
-        dict set tried $name $pass 1
-        set clocked 0
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-            set clocked 1
+        set usable 1
+        foreach pattern $::env(DONT_USE_CELLS) {
+          if {[string match $pattern $candidate]} {
+            set usable 0
           }
         }
-        set master [[$inst getMaster] getName]
-        if {$clocked || ![regexp {^(.+)x[0-9p]+f?_ASAP7_75t_(L|R|SL)$} $master -> function]} {
-          continue
+        if {$usable} {
+          lappend candidates $lib_cell
         }
-        set candidates {}
-        foreach lib_cell [get_lib_cells -quiet */${function}x*_ASAP7_75t_*] {
-          set candidate [get_name $lib_cell]
-          if {$candidate eq $master || ![regexp "^${function}x\[0-9p\]+f?_ASAP7_75t_(L|R|SL)\$" $candidate]} {
-            continue
-          }
-          set usable 1
-          foreach pattern $::env(DONT_USE_CELLS) {
-            if {[string match $pattern $candidate]} {
-              set usable 0
-            }
-          }
-          if {$usable} {
-            lappend candidates $lib_cell
-          }
+      }
+      set best_master $master
+      set best_wns [worst_slack -max]
+      set best_tns [total_negative_slack -max]
+      set was_held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      foreach lib_cell $candidates {
+        replace_cell $sta_inst $lib_cell
+        set wns [worst_slack -max]
+        set tns [total_negative_slack -max]
+        if {$wns > $best_wns + 1e-4 && $tns >= $best_tns - 1e-4} {
+          set best_master [get_name $lib_cell]
+          set best_wns $wns
+          set best_tns $tns
         }
-        set sta_inst [$pin instance]
-        set best_master $master
-        set best_wns [worst_slack -max]
-        set best_tns [total_negative_slack -max]
-        set was_held [$inst isDoNotTouch]
-        $inst setDoNotTouch 0
-        foreach lib_cell $candidates {
-          replace_cell $sta_inst $lib_cell
-          set wns [worst_slack -max]
-          set tns [total_negative_slack -max]
-          if {$wns > $best_wns + 1e-4 && $tns >= $best_tns - 1e-4} {
-            set best_master [get_name $lib_cell]
-            set best_wns $wns
-            set best_tns $tns
-          }
-        }
-        replace_cell $sta_inst [lindex [get_lib_cells */$best_master] 0]
-        $inst setDoNotTouch $was_held
-        if {$best_master ne $master} {
-          incr kept
-          puts [format "ECO size pass %d: %s %s to %s, worst setup slack %.2f ps" \
-            $pass $name $master $best_master $best_wns]
-        }
+      }
+      replace_cell $sta_inst [lindex [get_lib_cells */$best_master] 0]
+      $inst setDoNotTouch $was_held
+      if {$best_master ne $master} {
+        incr kept
+        puts [format "ECO size pass %d: %s %s to %s, worst setup slack %.2f ps" \
+          $pass $name $master $best_master $best_wns]
       }
     }
     puts [format "ECO size pass %d on the worst paths of %d endpoints below %s ps: %d resized, worst setup slack %.2f ps" \
