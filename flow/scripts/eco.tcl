@@ -346,26 +346,8 @@ if {$step eq "setup"} {
 # does above: a copy of its buffer beside the far half of its loads. The threshold leaves room for the
 # fast corner, which read 1.05 times the slow corner's slew on that net's worst pins. A net that drives
 # a port or whose driver is not a buffer is reported and left to the slew repair.
-#
-# A wide net keeps its cells out of the setup repair (below), so a slow wide net on a failing path stays
-# as it is. In run r47 the worst path at SS, to u_operand/b_value[28], took 53 to 65 ps of wire from
-# place14440, a BUFx10 driving 83 loads from u_sequencer/form_b_point[3], and reached its far load with
-# 181 to 200 ps of slew, which the next gate turned into 68 to 76 ps of delay; two other buffer-driven
-# nets of 70 and 87 loads stood on the worst paths below 10 ps with 257 and 241 ps. So a buffer-driven
-# net of SCU_ECO_WIDE_NET pins or more on the worst path of an endpoint below SCU_ECO_SIZE_TARGET ps
-# (at most SCU_ECO_SPLIT_ENDS endpoints) is split in the same way once a pin is above
-# SCU_ECO_PATH_SLEW ps.
 if {$step eq "setup"} {
   set signal_slew_limit $::env(SCU_ECO_SIGNAL_SLEW)
-  set path_nets {}
-  foreach path_end [find_timing_paths -path_delay max -slack_max $::env(SCU_ECO_SIZE_TARGET) \
-      -group_path_count $::env(SCU_ECO_SPLIT_ENDS) -endpoint_path_count 1] {
-    foreach pin [[$path_end path] pins] {
-      if {![$pin is_top_level_port] && [$pin is_driver]} {
-        dict set path_nets [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName] 1
-      }
-    }
-  }
   set splits {}
   foreach net [$block getNets] {
     if {[$net getSigType] eq "CLOCK" || [$net isSpecial]} {
@@ -379,40 +361,34 @@ if {$step eq "setup"} {
         set worst [expr {max($worst, [pin_slew $iterm])}]
       }
     }
-    set limit $signal_slew_limit
-    if {[llength [$net getITerms]] >= $::env(SCU_ECO_WIDE_NET)
-        && [dict exists $path_nets [$net getName]]} {
-      set limit [expr {min($limit, $::env(SCU_ECO_PATH_SLEW))}]
-    }
-    if {$worst <= $limit} {
+    if {$worst <= $signal_slew_limit} {
       continue
     }
     set driver [$net getFirstOutput]
     if {[llength [$net getBTerms]] || [llength $loads] < 2 || $driver eq "NULL"
         || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
       puts [format "ECO signal net %s: %.1f ps at SS over %.1f, not split (%d loads, %d ports, driver %s)" \
-        [$net getName] $worst $limit [llength $loads] [llength [$net getBTerms]] \
+        [$net getName] $worst $signal_slew_limit [llength $loads] [llength [$net getBTerms]] \
         [expr {$driver eq "NULL" ? "none" : [[[$driver getInst] getMaster] getName]}]]
       continue
     }
-    lappend splits [list $net [$driver getInst] $loads $worst $limit]
+    lappend splits [list $net [$driver getInst] $loads $worst]
   }
   set split_count 0
   set split_nets {}
   foreach split $splits {
-    lassign $split net buffer loads worst limit
+    lassign $split net buffer loads worst
     lassign [split_far_half $block $net $buffer $loads sigbuf_eco_split_ signet_eco_split_] input_net copy copy_net moved centre
     lappend split_nets $input_net $net $copy_net
     incr split_count
     puts [format "ECO signal net %s: %.1f ps at SS over %.1f, %d of its %d loads moved to %s (%s) at %s" \
-      [$net getName] $worst $limit [llength $moved] [llength $loads] [$copy getName] \
+      [$net getName] $worst $signal_slew_limit [llength $moved] [llength $loads] [$copy getName] \
       [[$copy getMaster] getName] $centre]
   }
   if {$split_count} {
     split_parasitics $spef $split_nets
   }
-  puts "ECO signal nets split for slew: $split_count of [llength $splits] over $signal_slew_limit ps at SS,\
-    or over $::env(SCU_ECO_PATH_SLEW) ps on a wide net of the worst paths of [dict size $path_nets] nets"
+  puts "ECO signal nets split for slew: $split_count of [llength $splits] over $signal_slew_limit ps at SS"
 }
 
 # Clock nets held
