@@ -879,8 +879,9 @@ tries each data cell on the worst path of every endpoint below 5 ps (SCU_ECO_SIZ
 endpoints) at every other drive and Vt of its function that the flow may use, held cells included,
 and keeps a size only where the worst setup slack at SS rises and the negative slack does not grow, in
 up to three passes while the worst slack stays below 5 ps. A held cell so resized routes its wide net
-again, which the round's routed timing then judges. On r45's round-1 database the round-2 setup step
-so resized four cells and read +1.9 ps on its estimate, against -0.6 ps before.
+again, which the round's routed timing then judges. In run r47 the routed setup slack at SS read
+-11.4 ps after round 1, at the same endpoint; the round-2 setup step resized nine cells on the paths of
+four endpoints below 5 ps, and round 2 read +3.4 ps once routed (the flow's extraction).
 
 The next round's setup step times the last one first and applies the stop rule. The loop stops when a
 round is clean (setup and hold met at both corners, no slew, capacitance or fanout violation), when

@@ -532,19 +532,42 @@ One row per run that decided something. Figures at SS unless noted; slacks in ps
      - 
      - this row
    * - r47
-     - f6ac8b0 from a clean checkout (the design and flow of 016d9ab)
-     - make signoff, running when this row was written
+     - f6ac8b0 from a clean checkout, then a1c0e44 in the same checkout (the size trial's loop mended);
+       sign-off again at 51bc135 (the pending list emptied)
+     - make signoff: base layout -27.0 ps at SS before the ECO; ECO round 1 split three nets over
+       280 ps, its size trial read +4.6 ps on the estimate, and routed it read -11.4 ps at
+       u_operand/b_value[28]; the round-2 setup step then stopped on a segmentation fault in the size
+       trial. make signoff again at a1c0e44 reused the routed base layout and repeated round 1 to the
+       same -11.4 ps; round 2 resized nine cells and read +3.4 ps routed, and the ECO kept it. The
+       reroute stage's first check found one short, its second pass none. SIGNOFF FAIL on the slack
+       group alone: nothing failed under the pending setup row. The sign-off command at 51bc135 on the
+       same final layout: SIGNOFF PASS, 29 groups, record 24 of 24
+     - +3.43 (-27.0 before the ECO)
+     - 0
+     - +5.9 (FF), +21.2 (SS)
+     - 0
+     - 0
+     - 75,630
+     - r47/make_signoff_lines.txt, r47/floorplan.png
+   * - r47b
+     - a745e8c from a clean checkout, branch eco-size-10 (the size trial on endpoints below 10 ps, at
+       most 40 of them)
+     - make signoff beside r47: base layout -34.9 ps at SS before the ECO, against r47's -27.0 ps from
+       the same base inputs; stopped on the same segmentation fault in round 1's size trial. Again at
+       8339850 (the loop mended) from its routed base: round 1 -2.8 ps routed, round 2 +0.27 ps
+       routed (flow's extraction); stopped by hand before sign-off once r47's round 2 read +3.4 ps
+     - +0.27 (flow's extraction; -34.9 before the ECO)
      - 
-     - 
-     - 
+     - +5.1 (FF, flow's extraction), +22.2 (SS)
      - 
      - 
      - 
      - this row
-   * - r47b
-     - a745e8c from a clean checkout, branch eco-size-10 (the size trial on endpoints below 10 ps, at
-       most 40 of them)
-     - make signoff beside r47, running when this row was written
+   * - r47c
+     - 625f5bc (branch eco-path-split: the ECO also splits a wide buffer-driven net on the worst
+       paths once a pin is above 150 ps), r47's routed base layout copied into a clean checkout
+     - round 1's setup step split net14439 (184.1 ps, 42 of 83 loads moved) and read +2.9 ps on its
+       estimate; stopped by hand in round 1's hold step once r47 passed sign-off, so no routed result
      - 
      - 
      - 
