@@ -567,7 +567,8 @@ One row per run that decided something. Figures at SS unless noted; slacks in ps
      - 625f5bc (branch eco-path-split: the ECO also splits a wide buffer-driven net on the worst
        paths once a pin is above 150 ps), r47's routed base layout copied into a clean checkout
      - round 1's setup step split net14439 (184.1 ps, 42 of 83 loads moved) and read +2.9 ps on its
-       estimate; stopped by hand in round 1's hold step once r47 passed sign-off, so no routed result
+       estimate; stopped by hand in round 1's hold step once r47's sign-off found setup met, so no routed
+       result
      - 
      - 
      - 
